@@ -252,8 +252,11 @@ ci:
 CTS_SCRIPTS     := flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_nets.tcl flow/clock_report.tcl \
                    flow/timing_report.tcl flow/hold_buffers.tcl flow/scan_reorder.tcl flow/cts_repair.tcl
 
-$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) $(SDC) $(STAMPS)/cts.vars
+# The tree stage ends with the tree saved; repair follows in a session of its
+# own that reads it (see cts_finish.tcl)
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) flow/cts_resume.tcl $(SDC) $(STAMPS)/cts.vars
 	$(ORFS) do-4_1_cts
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/cts_resume.tcl) RUN_LOG_NAME_STEM=4_1_cts_resume
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/4_1_cts.odb
 	$(ORFS) do-4_cts
@@ -381,7 +384,9 @@ bump-sources: $(RESULTS)/2_floorplan.odb
 # dates of the earlier stages
 .PHONY: redo-cts redo-cts-repair redo-grt redo-route redo-eco redo-final redo-gds
 redo-cts:
-	$(ORFS) do-4_1_cts do-4_cts
+	$(ORFS) do-4_1_cts
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/cts_resume.tcl) RUN_LOG_NAME_STEM=4_1_cts_resume
+	$(ORFS) do-4_cts
 
 # Repair alone, from the tree saved before it
 redo-cts-repair:
@@ -408,11 +413,15 @@ redo-gds:
 SIGNOFF_LOG     := build/signoff/bpu.log
 CHECKS_LOG      := build/signoff/check-own.log
 
-.PHONY: signoff
+.PHONY: signoff signoff-checks
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	rm -rf $(PLATFORM_DIR)
 	$(MAKE) --no-print-directory gds views
+	$(MAKE) --no-print-directory signoff-checks
+
+# The sign-off command and the project's own checks on what the stages built
+signoff-checks:
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 6 --record > $(SIGNOFF_LOG) 2>&1 || status=1; \

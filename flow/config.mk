@@ -119,8 +119,12 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_finish.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 # M5 to M7 carry the power straps and the clock trunk at double width and
 # spacing, and a 25% reserve there left trunk nets of the choice rows without
-# a route for 30 rounds; M7 carries 2% of the demand
-export ROUTE_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.10
+# a route for 30 rounds; M7 carries 2% of the demand. M6 is the only
+# horizontal trunk layer: with 15% kept back there, the trunks of the 64
+# choice-row clock gates overflowed it over the base predictor for two sets
+# of 30 rounds and lost their rule on 18 nets (run r05), so M6 and M7 keep
+# nothing back.
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.0 M7 0.0
 
 #------------------------------------------------------------------------------
 # ECO on the routed database

@@ -48,16 +48,25 @@ estimate_parasitics -placement
 #------------------------------------------------------------------------------
 # The tree builder leaves a few leaf nets of the widely spread gated groups
 # over 100 um long, with clock pin slews up to 150 ps at the slow corner
-# against a limit of 70. Their pins are split by position into groups about
-# 30 um across, each behind a buffer of the net's own driver type.
-set leaf_slew 50.0
-set leaf_span [expr {round(30.0 * $dbu)}]
+# against a limit of 70. Leaf nets are free to route on any layer, and at
+# global route the worst of them ran on M1 to M3 (run r05: 215.6 ps at a pin
+# 35 um from its group, where the tree's own estimate on M5 wire read under
+# 50). Leaves are therefore judged here with M2's resistance and capacitance,
+# The route of a leaf is up to 2.4 times its Steiner length there, so a net
+# with a pin over 30 um from its driver (Manhattan) is split as well. Such a
+# net has its pins split by position into groups at most 20 um across, at
+# the widest gap first, each group behind a buffer of the net's own driver
+# type at the group's centre.
+set leaf_slew 45.0
+set leaf_span [expr {round(20.0 * $dbu)}]
+set leaf_reach [expr {round(30.0 * $dbu)}]
 
 proc sink_slew {iterm} {
   return [get_property [get_pins [$iterm getName]] slew_max]
 }
 
-# Groups along the longer side of the pins' box, by count
+# Groups of pins, cut at the widest gap along the longer side of their box
+# until every group is at most span across
 proc position_groups {sinks span} {
   set xs {}
   set ys {}
@@ -68,75 +77,101 @@ proc position_groups {sinks span} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || max($width, $height) <= $span} {
+    return [list $sinks]
+  }
   set axis [expr {$width >= $height ? 0 : 1}]
-  set count [expr {max(2, int(ceil(double(max($width, $height)) / $span)))}]
   set sorted {}
   foreach iterm $sinks x $xs y $ys {
     lappend sorted [list $iterm [expr {$axis == 0 ? $x : $y}]]
   }
   set sorted [lsort -integer -index 1 $sorted]
-  set size [expr {int(ceil(double([llength $sorted]) / $count))}]
-  set groups {}
-  for {set start 0} {$start < [llength $sorted]} {incr start $size} {
-    lappend groups [lmap entry [lrange $sorted $start [expr {$start + $size - 1}]] {lindex $entry 0}]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i 1] - [lindex $sorted [expr {$i - 1}] 1]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
   }
-  return $groups
+  set low [lmap entry [lrange $sorted 0 [expr {$cut - 1}]] {lindex $entry 0}]
+  set high [lmap entry [lrange $sorted $cut end] {lindex $entry 0}]
+  return [concat [position_groups $low $span] [position_groups $high $span]]
 }
 
-sta::worst_slack_cmd max
-set split_leaves 0
-set index 0
-dict for {name entry} [clock_tree_nets $block $clock_ports] {
-  set sinks [dict get $entry sinks]
-  if {[dict get $entry trunk] || [llength $sinks] < 2} {
-    continue
-  }
-  set worst 0.0
-  foreach iterm $sinks {
-    set worst [expr {max($worst, [sink_slew $iterm])}]
-  }
-  if {$worst <= $leaf_slew} {
-    continue
-  }
-  set net [dict get $entry net]
-  set master NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set master [[$iterm getInst] getMaster]
+proc split_wide_leaves {block clock_ports leaf_slew leaf_span leaf_reach pass} {
+  set_wire_rc -clock -layer M2
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set split_leaves 0
+  set index 0
+  dict for {name entry} [clock_tree_nets $block $clock_ports] {
+    set sinks [dict get $entry sinks]
+    if {[dict get $entry trunk] || [llength $sinks] < 2} {
+      continue
     }
-  }
-  if {$master == "NULL" || ![string match BUF* [$master getName]]} {
-    continue
-  }
-  foreach group [position_groups $sinks $leaf_span] {
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $group {
-      lassign [pin_centre $iterm] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set buffer [odb::dbInst_create $block $master clock_leaf_group_$index]
-    set leaf [odb::dbNet_create $block clock_leaf_group_${index}_net]
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $leaf
-    }
-    foreach pin [$buffer getITerms] {
-      if {[$pin isInputSignal]} {
-        $pin connect $net
-      } elseif {[$pin isOutputSignal]} {
-        $pin connect $leaf
+    set net [dict get $entry net]
+    set master NULL
+    set driver {0 0}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set master [[$iterm getInst] getMaster]
+        set driver [pin_centre $iterm]
       }
     }
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    incr index
+    if {$master == "NULL" || ![string match BUF* [$master getName]]} {
+      continue
+    }
+    set worst 0.0
+    set reach 0
+    foreach iterm $sinks {
+      set worst [expr {max($worst, [sink_slew $iterm])}]
+      lassign [pin_centre $iterm] x y
+      set reach [expr {max($reach, abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1]))}]
+    }
+    if {$worst <= $leaf_slew && $reach <= $leaf_reach} {
+      continue
+    }
+    set groups [position_groups $sinks $leaf_span]
+    if {[llength $groups] < 2} {
+      # One tight group far from its driver: a buffer beside it
+      set groups [list $sinks]
+    }
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [pin_centre $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set buffer [odb::dbInst_create $block $master clock_leaf_group_${pass}_$index]
+      set leaf [odb::dbNet_create $block clock_leaf_group_${pass}_${index}_net]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      foreach pin [$buffer getITerms] {
+        if {[$pin isInputSignal]} {
+          $pin connect $net
+        } elseif {[$pin isOutputSignal]} {
+          $pin connect $leaf
+        }
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr index
+    }
+    puts [format "cts_finish.tcl: %s split into %d, clock pin slew %.1f ps on M2 wire, farthest pin %.1f um" \
+      $name [llength $groups] $worst [expr {double($reach) / [$block getDbUnitsPerMicron]}]]
+    incr split_leaves
   }
-  puts [format "cts_finish.tcl: %s split, clock pin slew %.1f ps" $name $worst]
-  incr split_leaves
+  puts "cts_finish.tcl: pass $pass, $split_leaves wide leaf nets split into $index groups"
+  source $::env(PLATFORM_DIR)/setRC.tcl
 }
-puts "cts_finish.tcl: $split_leaves wide leaf nets split into $index groups"
+
+split_wide_leaves $block $clock_ports $leaf_slew $leaf_span $leaf_reach a
 estimate_parasitics -placement
 
 #------------------------------------------------------------------------------
@@ -464,6 +499,10 @@ dict for {name entry} [clock_tree_nets $block $clock_ports] {
 }
 puts "cts_finish.tcl: $split trunk nets split from their clock pins"
 
+# The new leaves of the trunk split and of the macro feeds, judged as above
+split_wide_leaves $block $clock_ports $leaf_slew $leaf_span $leaf_reach b
+estimate_parasitics -placement
+
 #------------------------------------------------------------------------------
 # Scan chains by leaf
 #------------------------------------------------------------------------------
@@ -476,4 +515,8 @@ report_clock_tree "after the tree, before repair" $::env(REPORTS_DIR)/4_clock_tr
 report_corner_timing "after the tree, before repair" $::env(REPORTS_DIR)/4_timing_built.rpt
 write_db $::env(RESULTS_DIR)/4_1_cts_built.odb
 
-source [file join [file dirname [info script]] cts_repair.tcl]
+# Repair runs in a session of its own from this database (cts_resume.tcl,
+# called by make after this stage): in this session, after the edits above,
+# repair_design stopped with a segmentation fault in the timer's network
+# (dbITerm::getInst under RepairDesign::repairDriver), 10 minutes into the
+# stage of run r06
