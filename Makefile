@@ -292,6 +292,7 @@ route: $(RESULTS)/5_3_fillcell.odb
 # Writes the routed database with clashing net names apart when it has
 # nothing else to mend
 ECO_SCRIPTS     := flow/eco.tcl flow/timing_report.tcl flow/hold_buffers.tcl flow/route_prepare.tcl \
+                   flow/leaf_split.tcl flow/clock_nets.tcl \
                    flow/net_names.tcl
 
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) $(STAMPS)/eco.vars

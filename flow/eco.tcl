@@ -5,6 +5,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] timing_report.tcl]
 source [file join [file dirname [info script]] hold_buffers.tcl]
+source [file join [file dirname [info script]] clock_nets.tcl]
+source [file join [file dirname [info script]] leaf_split.tcl]
 
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
@@ -79,6 +81,38 @@ set places_before [cell_places $block]
 #------------------------------------------------------------------------------
 source [file join [file dirname [info script]] route_prepare.tcl]
 global_route -start_incremental
+
+# Clock leaves over 65 ps at a pin on the routed wires: the pins of such a
+# leaf are split by position into groups at most 15 um across, each behind a
+# buffer of the leaf's own driver type. repair_design leaves clock nets alone.
+set eco_leaf_slew 65.0
+set eco_leaf_span [expr {round(15.0 * [$block getDbUnitsPerMicron])}]
+set eco_leaves 0
+set eco_groups 0
+dict for {name entry} [clock_tree_nets $block {clk key_clk}] {
+  set sinks [dict get $entry sinks]
+  if {[dict get $entry trunk] || [llength $sinks] < 2} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm $sinks {
+    set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+  }
+  set net [dict get $entry net]
+  set driver [$net getFirstOutput]
+  if {$worst <= $eco_leaf_slew || $driver == "NULL" ||
+      ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  foreach group [leaf_groups $sinks $eco_leaf_span] {
+    leaf_group_buffer $block $net $master $group eco_clock_leaf_$eco_groups
+    incr eco_groups
+  }
+  puts [format "eco.tcl: clock leaf %s, worst pin slew %.1f ps, split" $name $worst]
+  incr eco_leaves
+}
+puts "eco.tcl: $eco_leaves clock leaves split into $eco_groups groups"
 
 # Setup without the reconvergence credit, which makes every move retime
 # the tree
