@@ -808,8 +808,8 @@ The static drop is held to 2% per rail, with 3 mW for each 256x64 macro,
 macros' own Liberty power. The flow's estimate (``make ir``,
 ``flow/ir_estimate.tcl``) takes Liberty power at the slow corner with an
 activity of 0.1 and the bump landings above. On the clock-tree database of run
-r05 it gives 0.96% on VDD and 1.12% on VSS, worst at the register file and at
-the north-west tagged table. It rests on the typical-only macro views and is
+r06 it gives 0.96% on VDD and 1.11% on VSS, worst at the register file (VDD)
+and at the north-west tagged table (VSS). It rests on the typical-only macro views and is
 an estimate. The current under each bump tile is given in the following
 table, which the estimate generates.
 
