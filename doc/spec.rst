@@ -823,7 +823,7 @@ table, which the estimate generates.
 
 The clock enters at the middle of the south edge. The trunk, from the root
 down to the last buffer level, is routed on M5 to M7 by a non-default rule of
-double width and spacing and a layer restriction, and only leaf nets use lower
+double spacing and a layer restriction, and only leaf nets use lower
 layers. Pin access is the via stack and the wire within 1 um of a cell or
 macro clock pin, and no other trunk wire may lie below M5. The loop's macros
 lie within 30 ps of the mean register arrival, and every port register and

@@ -117,7 +117,7 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_finish.tcl
 # The stock repair at global route keeps the reconvergence credit, which
 # makes each move slow, so route_finish.tcl repairs instead
 export SKIP_INCREMENTAL_REPAIR = 1
-# M5 to M7 carry the power straps and the clock trunk at double width and
+# M5 to M7 carry the power straps and the clock trunk at double
 # spacing, and a 25% reserve there left trunk nets of the choice rows without
 # a route for 30 rounds; M7 carries 2% of the demand. M6 is the only
 # horizontal trunk layer: with 15% kept back there, the trunks of the 64

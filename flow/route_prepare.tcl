@@ -20,11 +20,15 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 #------------------------------------------------------------------------------
 # Trunk rule
 #------------------------------------------------------------------------------
-# Double width and spacing on the trunk layers. The rule names the lower
-# layers too, at their own width, for the via stacks at the pins.
+# Double spacing on the trunk layers, at the layers' own width. The
+# technology allows only the widths of each layer's WIDTHTABLE (M5 0.024 and
+# then 0.12 um, M6 and M7 0.032 and then 0.16 um), so a wire of double width
+# is illegal there: with it, the first detailed-route iteration of run r06
+# left 7,113 rectangle-only violations on M5 among 37,335. The rule names
+# the lower layers too, at their own width, for the via stacks at the pins.
 if {[$block findNonDefaultRule clock_trunk] == "NULL"} {
   create_ndr -name clock_trunk \
-    -width   {M1:M4 *1 M5:M7 *2} \
+    -width   {M1:M7 *1} \
     -spacing {M1:M4 *1 M5:M7 *2}
 }
 set ndr [$block findNonDefaultRule clock_trunk]
