@@ -39,6 +39,9 @@ detailed_placement -max_displacement $legal_reach
 global_route -end_incremental -congestion_report_file $reports/congestion_post_repair_timing.rpt
 global_connect
 
+# The detailed router draws the trunk at each layer's own width
+trunk_rule_to_layer_width [ord::get_db_block]
+
 #------------------------------------------------------------------------------
 # Figures
 #------------------------------------------------------------------------------

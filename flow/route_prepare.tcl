@@ -20,16 +20,41 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 #------------------------------------------------------------------------------
 # Trunk rule
 #------------------------------------------------------------------------------
-# Double spacing on the trunk layers, at the layers' own width. The
-# technology allows only the widths of each layer's WIDTHTABLE (M5 0.024 and
-# then 0.12 um, M6 and M7 0.032 and then 0.16 um), so a wire of double width
-# is illegal there: with it, the first detailed-route iteration of run r06
-# left 7,113 rectangle-only violations on M5 among 37,335. The rule names
-# the lower layers too, at their own width, for the via stacks at the pins.
+# The global router reserves two tracks for each trunk wire on M5 to M7, as
+# for a wire of double width and spacing. The technology allows only the
+# widths of each layer's WIDTHTABLE (M5 0.024 and then 0.12 um, M6 and M7
+# 0.032 and then 0.16 um), so the detailed router draws the trunk at the
+# layer's own width with double spacing: route_finish.tcl narrows the rule
+# after the global route (trunk_rule_to_layer_width). With the double width
+# drawn, the first detailed-route iteration of run r06 left 7,113
+# rectangle-only violations on M5 among 37,335. With the narrow rule already
+# in the global route, trunk nets took long detours round the overflow at
+# the choice rows (a trunk net of 76.6 fF, 203 ps to the next buffer) and
+# setup fell from -26.3 to -104.3 ps. The rule names the lower layers too,
+# at their own width, for the via stacks at the pins.
 if {[$block findNonDefaultRule clock_trunk] == "NULL"} {
   create_ndr -name clock_trunk \
-    -width   {M1:M7 *1} \
+    -width   {M1:M4 *1 M5:M7 *2} \
     -spacing {M1:M4 *1 M5:M7 *2}
+}
+
+# The trunk rule at each layer's own width, spacing kept
+proc trunk_rule_to_layer_width {block} {
+  set ndr [$block findNonDefaultRule clock_trunk]
+  if {$ndr == "NULL"} {
+    error "route_prepare.tcl: no clock_trunk rule"
+  }
+  set tech [[$block getDb] getTech]
+  set narrowed 0
+  foreach name {M1 M2 M3 M4 M5 M6 M7} {
+    set layer [$tech findLayer $name]
+    set rule [$ndr getLayerRule $layer]
+    if {$rule != "NULL" && [$rule getWidth] != [$layer getWidth]} {
+      $rule setWidth [$layer getWidth]
+      incr narrowed
+    }
+  }
+  puts "route_prepare.tcl: clock_trunk rule at the layers' own width on $narrowed layers"
 }
 set ndr [$block findNonDefaultRule clock_trunk]
 
