@@ -425,7 +425,7 @@ signoff:
 signoff-checks:
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 6 --record > $(SIGNOFF_LOG) 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 12 --record > $(SIGNOFF_LOG) 2>&1 || status=1; \
 	$(MAKE) --no-print-directory check-own > $(CHECKS_LOG) 2>&1 || status=1; \
 	$(MAKE) --no-print-directory targets >> $(CHECKS_LOG) 2>&1 || status=1; \
 	echo "=== sign-off ($(SIGNOFF_LOG))"; \
