@@ -23,10 +23,13 @@ r02     451521a      256       detailed placement   -200.4     -231.4     119 ep
 r03     none         192       detailed placement   -97.6      -10.4      -6.4 ps   not run     n/a    6,266.3
 r04     53fe7d4      192       detailed placement   -58.4      -3.2       +2.6 ps   not run     n/a    6,174.3
 r05     5b33544      192       global route         -32.7      -0.44      met       0           n/a    6,895.5
+r06     d602106      192       detailed route       -26.3      -0.15      met       0           5,277  6,846.4
 ======  ===========  ========  ===================  =========  =========  ========  ==========  =====  ===========
 
-r03 ran on an RTL that was not committed (see its record). r05 is timed with
-propagated clocks and global-route parasitics, and its hold figure is met at
-SS and FF with a 10 ps margin. Its detailed route was still running when this
-table was written. "ep." counts failing endpoints. "n/a" marks a figure that the stage does not
-produce.
+r03 ran on an RTL that was not committed (see its record). r05 and r06 are
+timed with propagated clocks and global-route parasitics, and their hold
+figures are met at SS and FF with a 10 ps margin. The detailed routes of both
+were stopped before they ended; r06's DRC figure is the router's count after
+its second iteration, and its timing and area figures are those at global
+route. "ep." counts failing endpoints. "n/a" marks a figure that the stage
+does not produce.

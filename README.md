@@ -8,7 +8,7 @@ stored target with a 64-bit secret of the thread. It is implemented as one flat
 block on ASAP7 with OpenROAD-flow-scripts at 800 MHz at the aged slow corner,
 with ten SRAM macros.
 
-![bpu after global route (r05), cells coloured by unit, macros grey](runs/r05_grt.png)
+![bpu after global route (r06), cells coloured by unit, macros grey](runs/r06_grt.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and ordering
 rules are in [doc/interface.rst](doc/interface.rst), and the review findings
@@ -20,12 +20,14 @@ The design is **not signed off**. The RTL is frozen at ``HIST_LEN`` 192 with
 the outline below, the testbench passes every run against the reference
 model, and the mutant and coverage bars are met. The Makefile holds every
 stage from the RTL through the clock tree, routing, the ECO stage and fill to
-GDS and the hand-off views. The first pass through them (run r05, recorded in
-[runs/](runs/README.rst)) has reached global routing with setup 33 ps short at
-the aged slow corner and hold met. Its detailed routing, the stages after it
-and the whole sign-off run on a routed database are still open. Sign-off's
-netlist and placement checks pass on the global-route database. Every miss
-stands in [signoff/pending](signoff/pending) with its figure.
+GDS and the hand-off views. The second pass (run r06, recorded in
+[runs/](runs/README.rst)) was rebuilt by `make` from synthesis and reached
+global routing with setup 26 ps short at the aged slow corner and hold met.
+Its detailed route was stopped in its third iteration with 5,277 violations
+left after two hours, so the stages after it and the whole sign-off run on a
+routed database are still open. Sign-off's netlist and placement checks pass on its global-route
+database. Every miss stands in [signoff/pending](signoff/pending) with its
+figure.
 
 The RTL is frozen. Further changes go in as an ECO. The outline of the 56%
 floorplan of the frozen netlist (44,419 synthesized cells, 5,503.7 um2) is
@@ -39,19 +41,20 @@ given in the following table.
 
 The targets of the hand-off sheet against the measured figures are given in
 the following table. Every timing and power figure rests on the typical-only
-SRAM views and is an estimate. Figures named r05 come from the run recorded in
-[runs/r05_route.rst](runs/r05_route.rst), whose stages ran on the scripts of commits 29c6aab to
-5b33544.
+SRAM views and is an estimate. Figures named r06 come from the run recorded in
+[runs/r06_route.rst](runs/r06_route.rst), whose stages ran on the scripts of
+commits 82c72d8 to d602106, and those named r05 from
+[runs/r05_route.rst](runs/r05_route.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, aged SS with OCV | WNS >= 0 | -32.7 ps, TNS -0.44 ns at global route after repair (propagated clocks, global-route parasitics); routed slack not measured yet | r05 |
-| Hold, SS and FF | >= 0 | met at SS and FF at global route, repaired to a 10 ps margin; routed hold not measured yet | r05 |
-| Transition, data / clock | 120 / 70 ps | data: 198 nets over 120 ps at global route; clock: 49.9 ps at the tree stage, 215.6 ps at global route on leaf nets of u_update and u_history (missed) | r05 |
-| SLVT share | <= 35% of cells | 2.8% (1,457 of 52,859) | r05 |
-| Clock-trunk wire below M5 | pin access only | not measured, the detailed route of r05 had not ended | |
-| Static IR drop | 2% per rail | estimate 0.96% VDD, 1.12% VSS (flow, SS Liberty power at activity 0.1 with the sheet's macro power); sign-off not run | r05 |
-| Placed cells | about 48,000 | 46,044 at placement; 52,859 at global route with the tree, hold and repair buffers | r04, r05 |
+| Setup, aged SS with OCV | WNS >= 0 | -26.3 ps, TNS -0.15 ns at global route after repair (propagated clocks, global-route parasitics), worst at the override port clock gate enable; routed slack not measured yet | r06 |
+| Hold, SS and FF | >= 0 | met at SS and FF at global route, repaired to a 10 ps margin; routed hold not measured yet | r06 |
+| Transition, data / clock | 120 / 70 ps | data: 21 nets over 120 ps at global route; clock: 41.7 ps at the tree stage, 117.9 ps at global route on four leaf nets 22 to 29 um across (missed; 215.6 ps in r05) | r06 |
+| SLVT share | <= 35% of cells | 2.5% (1,310 of 52,455) at global route | r06 |
+| Clock-trunk wire below M5 | pin access only | not measured, the detailed route of r06 had not ended | |
+| Static IR drop | 2% per rail | estimate 0.96% VDD, 1.11% VSS on the clock-tree database (flow, SS Liberty power at activity 0.1 with the sheet's macro power); sign-off not run | r06 |
+| Placed cells | about 48,000 | 46,047 at placement; 52,455 at global route with the tree, hold and repair buffers | r06 |
 | Prediction slots lost | <= 0 | -237 (3,000 cycles, 2,453 predictions, 392 rewrites) | bench workload |
 | Update intake shortfall | <= 1 | 0 (1,500 updates in 3,000 cycles) | bench workload |
 | Override latency | <= 4 cycles | 3 edges, asserted in every bench run | bench |
@@ -69,16 +72,19 @@ Icarus Verilog and KLayout's Python module.
 | `make gds` | every stage on to the routed GDS: clock tree, global route, detailed route, ECO, fill and final reports |
 | `make views` | hand-off views: abstract LEF, timing models at aged SS and at FF, netlist, SPEF and the SDC of each mode |
 | `make signoff` | a clean rebuild to GDS and views, the whole `signoff run`, the project's own checks and the target checks |
+| `make signoff-checks` | the whole `signoff run`, the project's own checks and the target checks on what the stages built |
 | `make ir` | the static IR estimate from the bump landings and the current table of doc/spec.rst section 11 |
 | `make check-own` | the project's own checks: four-state reset, scan shift, SLVT share, clock wire by layer |
 | `make redo-cts`, `redo-cts-repair`, `redo-grt`, `redo-route`, `redo-eco`, `redo-final`, `redo-gds` | one stage again from the database before it |
 | `tb/run.sh` | the testbench runs against the RTL, outside the sign-off command |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from the
-committed files. `make ci` takes about 26 minutes on eight threads, most of it
-synthesis and timing-driven global placement, against an aim of 20. A run from
-the placement to GDS takes about three hours on eight threads, most of it
-global routing, its repairs and detailed routing.
+committed files. `make ci` takes about 29 minutes on eight threads, most of it
+synthesis, timing-driven global placement, mutants and coverage, against an
+aim of 20. On eight threads synthesis to placement takes 16 minutes, the
+clock tree 17 and global routing with its repairs 29; the first two
+detailed-route iterations of r06 took 45 and 69 minutes, and the whole
+detailed route is expected to take well over two hours.
 
 ## Open items
 
