@@ -78,9 +78,31 @@ $(STAMPS)/%.vars: FORCE
 	@printf '%s\n' $(foreach v,$($*_VARS),'$(v)=$($(v))') > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "settings changed: $*"; fi
 
+# Sources of each stage by content, so that a new checkout over a kept build
+# reruns only the stages whose sources changed
+platform_SRC    = flow/platform.py
+synth_SRC       = $(RTL_FILES)
+sdc_SRC         = $(SDC)
+floorplan_SRC   = flow/floorplan.tcl flow/scan_swap.tcl
+macro_SRC       = flow/macro_place.tcl flow/util.tcl
+pdn_SRC         = flow/pdn.tcl flow/util.tcl
+pins_SRC        = flow/pins.tcl flow/util.tcl
+place_SRC       = flow/global_place.tcl flow/scan_stitch.tcl flow/supplies.tcl
+resize_SRC      = flow/supplies.tcl
+cts_SRC         = $(CTS_SCRIPTS) flow/cts_resume.tcl $(SDC)
+grt_SRC         = $(GRT_SCRIPTS)
+eco_SRC         = $(ECO_SCRIPTS)
+views_SRC       = flow/views.tcl constraints/bpu_func.sdc constraints/bpu_shift.sdc
+
+$(STAMPS)/%.src: FORCE
+	@mkdir -p $(STAMPS)
+	@test -n "$($*_SRC)" || { echo "no sources listed for $*" >&2; exit 1; }
+	@sha256sum $($*_SRC) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "sources changed: $*"; fi
+
 PLATFORM_STAMP  := $(PLATFORM_DIR)/config.mk
 
-$(PLATFORM_STAMP): flow/platform.py
+$(PLATFORM_STAMP): $(STAMPS)/platform.src
 	$(PYTHON) flow/platform.py --out $(PLATFORM_DIR)
 
 .PHONY: platform
@@ -95,11 +117,11 @@ endef
 #------------------------------------------------------------------------------
 # Synthesis
 #------------------------------------------------------------------------------
-$(RESULTS)/1_2_yosys.v: $(RTL_FILES) $(STAMPS)/synth.vars $(PLATFORM_STAMP)
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.src $(STAMPS)/synth.vars $(PLATFORM_STAMP)
 	@test -n "$(RTL_FILES)" || { echo "no RTL files" >&2; exit 1; }
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys
 
-$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(SDC)
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(STAMPS)/sdc.src
 	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	$(call cell_count,1_synth)
@@ -110,18 +132,16 @@ synth: $(RESULTS)/1_synth.odb
 #------------------------------------------------------------------------------
 # Floorplan
 #------------------------------------------------------------------------------
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.tcl flow/scan_swap.tcl \
-                              $(STAMPS)/floorplan.vars
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.src $(STAMPS)/floorplan.vars
 	$(ORFS) do-2_1_floorplan
 
-$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/macro_place.tcl flow/util.tcl \
-                                    $(STAMPS)/macro.vars
+$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb $(STAMPS)/macro.src $(STAMPS)/macro.vars
 	$(ORFS) do-2_2_floorplan_macro
 
 $(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb $(STAMPS)/tapcell.vars
 	$(ORFS) do-2_3_floorplan_tapcell
 
-$(RESULTS)/2_4_floorplan_pdn.odb: $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/util.tcl
+$(RESULTS)/2_4_floorplan_pdn.odb: $(RESULTS)/2_3_floorplan_tapcell.odb $(STAMPS)/pdn.src
 	$(ORFS) do-2_4_floorplan_pdn
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_4_floorplan_pdn.odb
@@ -136,17 +156,16 @@ floorplan: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/3_1_place_gp_skip_io.odb: $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-3_1_place_gp_skip_io
 
-$(RESULTS)/3_2_place_iop.odb: $(RESULTS)/3_1_place_gp_skip_io.odb flow/pins.tcl flow/util.tcl
+$(RESULTS)/3_2_place_iop.odb: $(RESULTS)/3_1_place_gp_skip_io.odb $(STAMPS)/pins.src
 	$(ORFS) do-3_2_place_iop
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb flow/global_place.tcl flow/scan_stitch.tcl \
-                             flow/supplies.tcl $(STAMPS)/place.vars
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb $(STAMPS)/place.src $(STAMPS)/place.vars
 	$(ORFS) do-3_3_place_gp
 
-$(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb flow/supplies.tcl $(STAMPS)/resize.vars
+$(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/resize.src $(STAMPS)/resize.vars
 	$(ORFS) do-3_4_place_resized
 
-$(RESULTS)/3_5_place_dp.odb: $(RESULTS)/3_4_place_resized.odb flow/supplies.tcl
+$(RESULTS)/3_5_place_dp.odb: $(RESULTS)/3_4_place_resized.odb $(STAMPS)/resize.src
 	$(ORFS) do-3_5_place_dp
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_5_place_dp.odb
@@ -254,7 +273,7 @@ CTS_SCRIPTS     := flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_nets.tcl 
 
 # The tree stage ends with the tree saved; repair follows in a session of its
 # own that reads it (see cts_finish.tcl)
-$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) flow/cts_resume.tcl $(SDC) $(STAMPS)/cts.vars
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.src $(STAMPS)/cts.vars
 	$(ORFS) do-4_1_cts
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/cts_resume.tcl) RUN_LOG_NAME_STEM=4_1_cts_resume
 
@@ -273,7 +292,7 @@ cts: $(RESULTS)/4_cts.odb
 GRT_SCRIPTS     := flow/route_prepare.tcl flow/route_finish.tcl flow/clock_nets.tcl \
                    flow/clock_report.tcl flow/timing_report.tcl flow/hold_buffers.tcl
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(GRT_SCRIPTS) $(STAMPS)/grt.vars
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.src $(STAMPS)/grt.vars
 	$(ORFS) do-5_1_grt
 
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.vars
@@ -295,7 +314,7 @@ ECO_SCRIPTS     := flow/eco.tcl flow/timing_report.tcl flow/hold_buffers.tcl flo
                    flow/leaf_split.tcl flow/clock_nets.tcl \
                    flow/net_names.tcl
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) $(STAMPS)/eco.vars
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.src $(STAMPS)/eco.vars
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	test -s $@
 
@@ -330,17 +349,17 @@ VIEWS           := build/flow/views
 VIEW_FILES      := $(VIEWS)/bpu.lef $(VIEWS)/bpu_ss_aged.lib $(VIEWS)/bpu_ff.lib $(VIEWS)/bpu.v \
                    $(VIEWS)/bpu.spef $(VIEWS)/bpu_func.sdc $(VIEWS)/bpu_shift.sdc
 
-$(VIEWS)/bpu_ss_aged.lib: $(RESULTS)/6_final.odb flow/views.tcl
+$(VIEWS)/bpu_ss_aged.lib: $(RESULTS)/6_final.odb $(STAMPS)/views.src
 	@mkdir -p $(VIEWS)
 	VIEW_CORNER=slow VIEW_OUT=$(abspath $(VIEWS)) VIEW_SDC=$(abspath constraints/bpu_func.sdc) \
 	$(ORFS) CORNERS=slow run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_slow
 
-$(VIEWS)/bpu_ff.lib: $(RESULTS)/6_final.odb flow/views.tcl
+$(VIEWS)/bpu_ff.lib: $(RESULTS)/6_final.odb $(STAMPS)/views.src
 	@mkdir -p $(VIEWS)
 	VIEW_CORNER=fast VIEW_OUT=$(abspath $(VIEWS)) VIEW_SDC=$(abspath constraints/bpu_func.sdc) \
 	$(ORFS) CORNERS=fast run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_fast
 
-$(VIEWS)/bpu_shift.sdc: $(RESULTS)/6_final.odb flow/views.tcl constraints/bpu_shift.sdc
+$(VIEWS)/bpu_shift.sdc: $(RESULTS)/6_final.odb $(STAMPS)/views.src
 	@mkdir -p $(VIEWS)
 	VIEW_CORNER=slow VIEW_OUT=$(abspath $(VIEWS)) VIEW_SDC=$(abspath constraints/bpu_shift.sdc) \
 	VIEW_MODE=shift $(ORFS) CORNERS=slow run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_shift
