@@ -79,7 +79,9 @@ Icarus Verilog and KLayout's Python module.
 | `tb/run.sh` | the testbench runs against the RTL, outside the sign-off command |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from the
-committed files. `make ci` takes about 29 minutes on eight threads, most of it
+committed files. A stage reruns when the content of its sources or the value
+of its settings changes, not their dates, so a new checkout over a kept
+`build/` reruns only what changed. `make ci` takes about 29 minutes on eight threads, most of it
 synthesis, timing-driven global placement, mutants and coverage, against an
 aim of 20. On eight threads synthesis to placement takes 16 minutes, the
 clock tree 17 and global routing with its repairs 29; the first two
