@@ -123,8 +123,16 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # horizontal trunk layer: with 15% kept back there, the trunks of the 64
 # choice-row clock gates overflowed it over the base predictor for two sets
 # of 30 rounds and lost their rule on 18 nets (run r05), so M6 and M7 keep
-# nothing back.
-export ROUTE_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.0 M7 0.0
+# nothing back. M2 and M3 keep back more for pin access: from the same tree,
+# 0.5 and 0.4 in place of 0.25 left 22,350 and 3,439 markers after the first
+# two detailed-route iterations against 26,230 and 5,277 (run r07), for 3.6%
+# more wire and setup 5 ps worse at global route.
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.0 M7 0.0
+
+# The router was down to four markers by its seventh iteration in run r07
+# and spent about 75 of its 278 minutes on the 57 iterations after. The ECO
+# stage reads the same limit.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 #------------------------------------------------------------------------------
 # ECO on the routed database

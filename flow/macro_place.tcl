@@ -77,9 +77,16 @@ foreach column $columns {
     set x [expr {[$core xMax] - $width}]
   }
 
+  # Stacked macros stand at least two M4 tracks apart. Abutted to the track
+  # grid, they were 48 nm apart in run r07, and the wire on the bottom pin of
+  # the upper macro broke M4's 72 nm wide-metal spacing to the lower macro's
+  # obstruction: four markers that no routing iteration could clear.
   set y $top
   foreach inst $macros {
     set height [[$inst getMaster] getHeight]
+    if {$y != $top} {
+      set y [expr {$y - 2 * $track_pitch}]
+    }
     set y [expr {(($y - $height) / $track_pitch) * $track_pitch}]
     place_macro -macro_name [$inst getName] -location [list [um $x] [um $y]] -orientation $orient
     $inst setPlacementStatus FIRM
