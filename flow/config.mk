@@ -130,7 +130,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export ROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.0 M7 0.0
 
 # The router was down to four markers by its seventh iteration in run r07
-# and spent about 75 of its 278 minutes on the 57 iterations after. The ECO
+# and spent about 65 of its 278 minutes on the 57 iterations after. The ECO
 # stage reads the same limit.
 export DETAILED_ROUTE_END_ITERATION = 20
 
