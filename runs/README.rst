@@ -24,6 +24,7 @@ r03     none         192       detailed placement   -97.6      -10.4      -6.4 p
 r04     53fe7d4      192       detailed placement   -58.4      -3.2       +2.6 ps   not run     n/a    6,174.3
 r05     5b33544      192       global route         -32.7      -0.44      met       0           n/a    6,895.5
 r06     d602106      192       detailed route       -26.3      -0.15      met       0           5,277  6,846.4
+r07     d602106      192       detailed route       -33.0      -0.73      -20.3 ps  0           4      6,846.4
 ======  ===========  ========  ===================  =========  =========  ========  ==========  =====  ===========
 
 r03 ran on an RTL that was not committed (see its record). r05 and r06 are
@@ -31,5 +32,8 @@ timed with propagated clocks and global-route parasitics, and their hold
 figures are met at SS and FF with a 10 ps margin. The detailed routes of both
 were stopped before they ended; r06's DRC figure is the router's count after
 its second iteration, and its timing and area figures are those at global
-route. "ep." counts failing endpoints. "n/a" marks a figure that the stage
+route. r07 routed r06's global route in detailed routing: its timing is
+extracted from the routed wires before the ECO stage, its hold figure is the
+fast corner's, and its DRC figure is the router's final count (see its
+record). "ep." counts failing endpoints. "n/a" marks a figure that the stage
 does not produce.
