@@ -109,7 +109,12 @@ Not run
 The ECO's detailed route, fill, the final report, GDS, the hand-off views
 and the sign-off run on a routed database were not run. The sign-off
 function checks (lock, design, bench, goals, mutants, coverage) were run on
-the sources of this commit and pass.
+the sources of this commit and pass. The mutant check notes one survivor,
+the read enable of the metadata queue's register file held at 1
+(``u_update.valid2`` at ``ren_in`` of ``u_meta_queue.u_queue.u_ram``). The
+read data is taken only in the cycle after a read with ``valid2`` set, so
+the extra reads look harmless from the RTL, but no proof or test of that was
+run, and the survivor stands as a known weakness of the bench.
 
 Next
 ====
