@@ -310,11 +310,12 @@ route: $(RESULTS)/5_3_fillcell.odb
 #------------------------------------------------------------------------------
 # Writes the routed database with clashing net names apart when it has
 # nothing else to mend
-ECO_SCRIPTS     := flow/eco.tcl flow/timing_report.tcl flow/hold_buffers.tcl flow/route_prepare.tcl \
+ECO_SCRIPTS     := flow/eco.tcl flow/eco_extract.tcl flow/timing_report.tcl flow/hold_buffers.tcl flow/route_prepare.tcl \
                    flow/leaf_split.tcl flow/clock_nets.tcl \
                    flow/net_names.tcl
 
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.src $(STAMPS)/eco.vars
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	test -s $@
 
@@ -417,6 +418,7 @@ redo-grt:
 redo-route:
 	$(ORFS) do-5_2_route do-5_3_fillcell
 redo-eco:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	$(ORFS) do-5_route.sdc

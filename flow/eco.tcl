@@ -2,7 +2,7 @@
 # eco.tcl  Last setup, hold and slew repairs on the routed database
 #------------------------------------------------------------------------------
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design 5_4_eco_input.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] timing_report.tcl]
 source [file join [file dirname [info script]] hold_buffers.tcl]
 source [file join [file dirname [info script]] clock_nets.tcl]
@@ -11,12 +11,14 @@ source [file join [file dirname [info script]] leaf_split.tcl]
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 
-source [file join [file dirname [info script]] net_names.tcl]
-rename_clashing_nets $block
 set reports $::env(REPORTS_DIR)
 set_propagated_clock [all_clocks]
 
-# Parasitics from the routed wires, as the final report extracts them
+# Parasitics from the routed wires, as the final report extracts them. After
+# extraction the detailed router misreads the routed wires (eco_extract.tcl
+# gives the trial), so it runs here only on a database that is already
+# written: eco_extract.tcl extracts the input in a session of its own, with
+# clashing net names already apart.
 proc extract_routed {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -38,7 +40,7 @@ proc misses {setup_margin hold_margin} {
 #------------------------------------------------------------------------------
 # Verdict
 #------------------------------------------------------------------------------
-extract_routed $results/5_4_eco_before.spef
+read_spef $results/5_4_eco_before.spef
 report_corner_timing "routed, before the ECO" $reports/5_4_eco_before.rpt
 if {![misses 0.0 0.0]} {
   puts "eco.tcl: nothing to repair, the routed database passes with its net names alone changed"
@@ -176,6 +178,20 @@ puts "eco.tcl: [dict size $moved] cells new, moved or resized, $touched nets to 
 
 global_route -end_incremental
 
+# Only the rerouted nets keep their guides. The routed database carries the
+# global route's guides of every net, and the detailed router then assigns
+# tracks to all of them again (240,473 vertical wires in r07's ECO route,
+# 6,195 with the guides cleared), while the first passes of an incremental
+# route keep every net that still has its wires.
+set unguided 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] != "NULL" && [llength [$net getGuides]] > 0} {
+    $net clearGuides
+    incr unguided
+  }
+}
+puts "eco.tcl: guides cleared on $unguided nets that keep their wires"
+
 #------------------------------------------------------------------------------
 # Detailed routing and fill
 #------------------------------------------------------------------------------
@@ -191,8 +207,9 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+orfs_write_db $results/5_4_eco.odb
 
+# Written first, before the extractor reads the wires
 extract_routed $results/5_4_eco_after.spef
 report_corner_timing "routed, after the ECO" $reports/5_4_eco_after.rpt
 misses 0.0 0.0
-orfs_write_db $results/5_4_eco.odb
