@@ -25,6 +25,7 @@ r04     53fe7d4      192       detailed placement   -58.4      -3.2       +2.6 p
 r05     5b33544      192       global route         -32.7      -0.44      met       0           n/a    6,895.5
 r06     d602106      192       detailed route       -26.3      -0.15      met       0           5,277  6,846.4
 r07     d602106      192       detailed route       -33.0      -0.73      -20.3 ps  0           4      6,846.4
+r08     a51cce8      192       GDS, sign-off run    -24.8      -3.52      -10.8 ps  0           0      6,862.6
 ======  ===========  ========  ===================  =========  =========  ========  ==========  =====  ===========
 
 r03 ran on an RTL that was not committed (see its record). r05 and r06 are
@@ -35,5 +36,9 @@ its second iteration, and its timing and area figures are those at global
 route. r07 routed r06's global route in detailed routing: its timing is
 extracted from the routed wires before the ECO stage, its hold figure is the
 fast corner's, and its DRC figure is the router's final count (see its
-record). "ep." counts failing endpoints. "n/a" marks a figure that the stage
+record). r08 is a clean rebuild to GDS whose final database was made from
+the routed database without the ECO stage; its figures are the sign-off
+command's on that database (functional mode; hold at the fast corner), and
+its DRC figure is the router's final count (see its record). "ep." counts
+failing endpoints. "n/a" marks a figure that the stage
 does not produce.

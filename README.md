@@ -8,7 +8,7 @@ stored target with a 64-bit secret of the thread. It is implemented as one flat
 block on ASAP7 with OpenROAD-flow-scripts at 800 MHz at the aged slow corner,
 with ten SRAM macros.
 
-![bpu after detailed route (r07), cells coloured by unit, macros grey](runs/r07_route.png)
+![bpu final database of r08, cells coloured by unit, macros grey](runs/r08_final.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and ordering
 rules are in [doc/interface.rst](doc/interface.rst), and the review findings
@@ -18,19 +18,28 @@ with their cover are in [doc/design_review.rst](doc/design_review.rst).
 
 The design is **not signed off**. The RTL is frozen at ``HIST_LEN`` 192 with
 the outline below, the testbench passes every run against the reference
-model, and the mutant and coverage bars are met. The Makefile holds every
-stage from the RTL through the clock tree, routing, the ECO stage and fill to
-GDS and the hand-off views. The second pass (run r06, recorded in
-[runs/](runs/README.rst)) was rebuilt by `make` from synthesis and reached
-global routing with setup 26 ps short at the aged slow corner and hold met.
-Run r07 routed it in detailed routing in 4 h 38 min with four spacing
-markers left, all between stacked macros placed 48 nm apart. On the routed
-wires setup is 33 ps short at the aged slow corner and hold 20 ps short at
-the fast corner. The ECO stage, the final database, GDS and the whole
-sign-off run on a routed database are still open. Sign-off's netlist and
-placement checks pass on the global-route database of r06, and its function
-checks pass on the sources. Every miss stands in
-[signoff/pending](signoff/pending) with its figure.
+model, and the mutant and coverage bars are met. Run r08 (recorded in
+[runs/r08_signoff.rst](runs/r08_signoff.rst)) rebuilt the design with
+`make signoff` from a clean clone of commit a51cce8 through the clock tree,
+global route and a detailed route that ended with no marker. Its ECO stage
+stopped in its route (DRT-1231, a pin without an access point on a net
+that the ECO did not touch), so the final
+database, GDS and views were made from the routed database without the ECO,
+and the whole `signoff run` and the project's own checks ran on them
+(commit 8e7a892). The verdict is SIGNOFF FAIL. Twenty checks failed only
+because signoff/pending still listed them as open (rows now removed); all
+their other items passed. Three checks stay open:
+slack (setup 24.8 ps short at the aged slow corner, hold 10.8 ps short at
+the fast corner on six scan-in pins, and hold in shift mode 255 ps short on
+the key unit's functional inputs), clocks (port-register skew and clock pin
+slew) and electrical (360 slew violations and one unbuffered scan input).
+The other checks, among them routing, DRC, LVS, IR drop, equivalence and
+the gate-level simulations, have every item met; the lock check passed in a
+run of its own, as the clone had no lock to compare. Of the project's own
+checks, reset, scan shift and SLVT share pass and the clock wire by layer
+fails. The ECO stage's route now repeats on such pins (commit 69f6550),
+which has not run yet. Every miss stands in [signoff/pending](signoff/pending)
+with its figure and cause.
 
 The RTL is frozen. Further changes go in as an ECO. The outline of the 56%
 floorplan of the frozen netlist (44,419 synthesized cells, 5,503.7 um2) is
@@ -44,21 +53,19 @@ given in the following table.
 
 The targets of the hand-off sheet against the measured figures are given in
 the following table. Every timing and power figure rests on the typical-only
-SRAM views and is an estimate. Figures named r06 come from the run recorded in
-[runs/r06_route.rst](runs/r06_route.rst), whose stages ran on the scripts of
-commits 82c72d8 to d602106, those named r07 from
-[runs/r07_route.rst](runs/r07_route.rst), the detailed route of r06's
-database, and those named r05 from [runs/r05_route.rst](runs/r05_route.rst).
+SRAM views and is an estimate. Figures named r08 come from the sign-off run
+and the project's checks on the final database of run r08, made without the
+ECO stage ([runs/r08_signoff.rst](runs/r08_signoff.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, aged SS with OCV | WNS >= 0 | -33.0 ps, TNS -0.73 ns on the routed wires before the ECO stage (-26.3 ps at global route in r06); not measured after an ECO yet | r07 |
-| Hold, SS and FF | >= 0 | met at SS, -20.3 ps (TNS -2.04 ns) at FF on the routed wires before the ECO stage; met at both at global route in r06 | r07 |
-| Transition, data / clock | 120 / 70 ps | 227 slew violations on the routed wires before the ECO stage; clock 112.4 ps at worst on four leaf nets that the ECO stage splits (41.7 ps at the tree stage) | r07 |
-| SLVT share | <= 35% of cells | 2.5% (1,310 of 52,455) at global route | r06 |
-| Clock-trunk wire below M5 | pin access only | not measured: the project's check reads the final database, which does not exist yet | |
-| Static IR drop | 2% per rail | estimate 0.96% VDD, 1.11% VSS on the clock-tree database (flow, SS Liberty power at activity 0.1 with the sheet's macro power); sign-off not run | r06 |
-| Placed cells | about 48,000 | 46,047 at placement; 52,455 at global route with the tree, hold and repair buffers | r06 |
+| Setup, aged SS with OCV | WNS >= 0 | -24.8 ps, 276 endpoints, -3.52 ns in all (func); met in shift | r08 |
+| Hold, SS and FF | >= 0 | func: +20.0 ps at SS, -10.8 ps at FF on 6 scan-in endpoints; shift: -255 ps at SS and -156 ps at FF on the key unit's functional inputs, key_ack output -37 ps | r08 |
+| Transition, data / clock | 120 / 70 ps | 360 pins over at SS, worst scan_out[5] 340 ps; clock pin slew 95.8 ps at TT on 11 pins (sign-off's typical limit 60 ps) | r08 |
+| SLVT share | <= 35% of cells | 1.8% (955 of 52,682 standard cells) | r08 |
+| Clock-trunk wire below M5 | pin access only | 129.05 um and 320 vias beyond pin access on 97 of 601 trunk nets | r08 |
+| Static IR drop | 2% per rail | VDD 0.80% (5.57 mV), VSS 0.96% (6.70 mV) | r08 |
+| Placed cells | about 48,000 | 46,060 at placement; 52,682 standard cells in the final database with the tree, hold and repair buffers | r08 |
 | Prediction slots lost | <= 0 | -237 (3,000 cycles, 2,453 predictions, 392 rewrites) | bench workload |
 | Update intake shortfall | <= 1 | 0 (1,500 updates in 3,000 cycles) | bench workload |
 | Override latency | <= 4 cycles | 3 edges, asserted in every bench run | bench |
@@ -87,10 +94,10 @@ committed files. A stage reruns when the content of its sources or the value
 of its settings changes, not their dates, so a new checkout over a kept
 `build/` reruns only what changed. `make ci` takes about 29 minutes on eight threads, most of it
 synthesis, timing-driven global placement, mutants and coverage, against an
-aim of 20. On eight threads synthesis to placement takes 16 minutes, the
-clock tree 17 and global routing with its repairs 29; detailed routing
-took 4 h 38 min in r07, of which about 65 minutes went on four markers that
-no iteration could clear.
+aim of 20. In r08 on eight threads synthesis to placement took 15 minutes, the
+clock tree 15, global routing with its repairs 22 and detailed routing
+2 h 40 min; the final report, GDS and views took 13 minutes, and the whole
+sign-off run 17 minutes on twelve cores.
 
 ## Open items
 
