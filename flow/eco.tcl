@@ -229,7 +229,7 @@ proc reroute_net {block net kept_guides} {
   }
 }
 for {set round 1} {1} {incr round} {
-  if {![catch {tee -variable route_log {detailed_route {*}$route_args}} message]} {
+  if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
     break
   }
   set pins {}
