@@ -98,8 +98,9 @@ endpoints. Its route then stopped at the end of its first pass with::
 
     [ERROR DRT-1231] Pin u_base/g_choice\[7\].row_q\[15\]$_DFF_P_/SE does not have access point
 
-a net that the ECO did not touch. Commit 69f6550 routes such nets again
-with their global-route guides restored; it has not run yet.
+a net that the ECO did not touch. Commits 69f6550 and 546240d route such
+nets again with their global-route guides restored; that has not run on a
+full ECO yet.
 
 Sign-off run
 ============
@@ -156,7 +157,9 @@ spacing markers between stacked macros that r08's macro gap removed.
 Open
 ====
 
-- The ECO stage with the repeat on DRT-1231 (commit 69f6550) has not run.
+- The ECO stage with the repeat on DRT-1231 (commits 69f6550 and 546240d)
+  has not run on a full ECO; its capture of the router's message was tried
+  in a scratch session on a stand-in command.
 - The shift-mode hold on the key unit's functional inputs needs the key_clk
   tree brought to the clk tree's latency, or an exception with its proof.
 - In r07 the worst slews (205 ps at SS) were at the inputs of leaf buffers

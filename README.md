@@ -37,8 +37,8 @@ The other checks, among them routing, DRC, LVS, IR drop, equivalence and
 the gate-level simulations, have every item met; the lock check passed in a
 run of its own, as the clone had no lock to compare. Of the project's own
 checks, reset, scan shift and SLVT share pass and the clock wire by layer
-fails. The ECO stage's route now repeats on such pins (commit 69f6550),
-which has not run yet. Every miss stands in [signoff/pending](signoff/pending)
+fails. The ECO stage's route now repeats on such pins (commits 69f6550
+and 546240d), which has not run on a full ECO yet. Every miss stands in [signoff/pending](signoff/pending)
 with its figure and cause.
 
 The RTL is frozen. Further changes go in as an ECO. The outline of the 56%
