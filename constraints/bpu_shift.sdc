@@ -24,6 +24,27 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 
 #------------------------------------------------------------------------------
+# Key crossing
+#------------------------------------------------------------------------------
+set key_port_registers [get_cells u_key_port/* -filter "ref_name =~ SDF* || ref_name =~ DLL*"]
+set key_unit_registers [get_cells u_key_unit/* -filter "ref_name =~ SDF*"]
+
+# The key port's registers run on key_clk and the key unit's on clk, and the
+# two trees were never balanced to each other: the key tree arrives about
+# 170 ps early (r08). Shift holds scan_en at 1, so each flop at the crossing
+# takes its scan input and its D pin is not sampled, while the library's D
+# hold arc has no scan-enable condition. Hold is therefore cut on the
+# functional crossing's D pins, in shift alone. The scan shift simulation
+# shifts random data through the key port's registers that drive these pins
+# and asserts that every chain arrives intact. The scan link between the
+# domains runs through the lockup latch and keeps its check.
+set_false_path -hold -from $key_port_registers \
+    -to [get_pins -of_objects $key_unit_registers -filter "lib_pin_name == D"]
+# Acknowledge back into the key port, cut for hold for the same reason.
+set_false_path -hold -from $key_unit_registers \
+    -to [get_pins -of_objects $key_port_registers -filter "lib_pin_name == D"]
+
+#------------------------------------------------------------------------------
 # Boundary drive, load and transition
 #------------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

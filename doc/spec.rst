@@ -880,6 +880,20 @@ therefore moves the setup check of every scan input and scan enable (flops and
 clock gates) to the eighth edge and keeps its hold check on the launch edge. Sign-off holds
 ``scan_en`` low in the functional mode and never applies this exception.
 
+In shift mode one test clock reaches both ends of the key crossing, through
+the ``key_clk`` tree and the ``clk`` tree, which are balanced each on its own
+and not to each other (the key tree's mean arrival is about 170 ps earlier
+at SS in r08). The shift SDC cuts hold on the functional D pins of the
+crossing, from the key port's registers to the key unit's and back, and on
+nothing else. The cut is true because shift holds ``scan_en`` at 1, so every
+flop at the crossing takes its scan input, while the library's hold arc on D
+has no scan-enable condition. The scan shift simulation shifts random data
+through every chain, the key port's registers that drive those D pins among
+them, and asserts that every bit arrives intact. The scan link
+between the two domains runs through the lockup latch and keeps its hold
+check. Capture cycles, which are not a sign-off mode, would need the two
+trees balanced or the crossing masked by the pattern generator.
+
 The design is one flat level, so there is no flat timing across a hierarchy
 to check.
 

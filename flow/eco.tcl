@@ -116,6 +116,195 @@ dict for {name entry} [clock_tree_nets $block {clk key_clk}] {
 }
 puts "eco.tcl: $eco_leaves clock leaves split into $eco_groups groups"
 
+#------------------------------------------------------------------------------
+# Late clock gates
+#------------------------------------------------------------------------------
+# The tree builder balances gated branches coarsely. A gate's branch, with
+# three buffer levels and the leaf groups below it, can end 110 ps after the
+# mean arrival at the core registers (r08: the key unit's gates, with 130
+# port registers beyond the 62.5 ps bound at SS). Such a gate moves one level
+# up, onto the input net of the buffer that drives it, when its branch ends
+# more than 55 ps after the mean at the slow corner and still starts less
+# than 55 ps before it once that buffer's delay is taken off.
+set gate_bound 55.0
+set core_nets [clock_tree_nets $block {clk}]
+sta::worst_slack_cmd max
+set register_arrivals [dict create]
+dict for {name entry} $core_nets {
+  foreach iterm [dict get $entry sinks] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      dict set register_arrivals [$iterm getName] \
+        [dict get [pin_clock_arrival [get_pins [$iterm getName]] clk] slow]
+    }
+  }
+}
+set arrival_sum 0.0
+dict for {pin arrival} $register_arrivals {
+  set arrival_sum [expr {$arrival_sum + $arrival}]
+}
+set core_register_mean [expr {$arrival_sum / [dict size $register_arrivals]}]
+puts [format "eco.tcl: mean clk arrival at %d registers %.1f ps at the slow corner" \
+  [dict size $register_arrivals] $core_register_mean]
+
+set gate_moves {}
+set moved_gates 0
+set emptied_buffers {}
+dict for {name entry} $core_nets {
+  foreach iterm [dict get $entry passes] child [dict get $entry children] {
+    set gate [$iterm getInst]
+    if {![regexp {^ICG} [[$gate getMaster] getName]]} {
+      continue
+    }
+    set arrivals {}
+    foreach below [nets_below $core_nets $child] {
+      foreach sink [dict get $core_nets $below sinks] {
+        if {[dict exists $register_arrivals [$sink getName]]} {
+          lappend arrivals [dict get $register_arrivals [$sink getName]]
+        }
+      }
+    }
+    set driver [[dict get $entry net] getFirstOutput]
+    if {[llength $arrivals] == 0 || $driver == "NULL" ||
+        ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set stage [expr {[dict get [pin_clock_arrival [get_pins [$buffer getName]/Y] clk] slow] -
+                     [dict get [pin_clock_arrival [get_pins [$buffer getName]/A] clk] slow]}]
+    set latest [expr {[tcl::mathfunc::max {*}$arrivals] - $core_register_mean}]
+    set earliest [expr {[tcl::mathfunc::min {*}$arrivals] - $stage - $core_register_mean}]
+    if {$latest <= $gate_bound || $earliest < -$gate_bound} {
+      continue
+    }
+    lappend gate_moves [list $iterm $buffer]
+    puts [format "eco.tcl: clock gate %s to move above %s (%.1f ps), branch %+.1f to %+.1f ps" \
+      [$gate getName] [$buffer getName] $stage $latest [expr {$earliest + $stage}]]
+  }
+}
+foreach move $gate_moves {
+  lassign $move iterm buffer
+  set upper [[$buffer findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $upper
+  lappend emptied_buffers $buffer
+  incr moved_gates
+}
+foreach buffer [lsort -unique $emptied_buffers] {
+  set output [[$buffer findITerm Y] getNet]
+  if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+    puts "eco.tcl: [$buffer getName] left without loads, removed"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+puts "eco.tcl: $moved_gates clock gates moved up one level"
+
+#------------------------------------------------------------------------------
+# Input port buffers
+#------------------------------------------------------------------------------
+# The scan inputs are stitched after the placer's port buffering, and their
+# hold buffers from the tree stage stand in. A scan input whose first flop
+# needed none meets that flop directly (r08: scan_in[7] on the key port's
+# first flop), so such an input gets a buffer at the core edge by its pin.
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net == "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {!$direct} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+  puts "eco.tcl: port buffer on [$bterm getName]"
+  incr port_buffers
+}
+
+#------------------------------------------------------------------------------
+# key_ack hold in shift
+#------------------------------------------------------------------------------
+# key_ack leaves a key_clk register. In shift one test clock drives both
+# trees, and output hold counts from the mean arrival at all registers,
+# which lies well after the key tree's (r08: -37 ps at every corner). Delay
+# buffers go ahead of the port until, at each corner, the earliest data at
+# the port's driver is 15 ps past the core mean and the 10 ps uncertainty.
+proc mean_register_arrival {block port clock_name} {
+  set sums [dict create]
+  set count 0
+  dict for {name entry} [clock_tree_nets $block [list $port]] {
+    foreach iterm [dict get $entry sinks] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      dict for {scene arrival} [pin_clock_arrival [get_pins [$iterm getName]] $clock_name] {
+        set sum [expr {[dict exists $sums $scene] ? [dict get $sums $scene] : 0.0}]
+        dict set sums $scene [expr {$sum + $arrival}]
+      }
+      incr count
+    }
+  }
+  return [dict map {scene sum} $sums {expr {$sum / $count}}]
+}
+
+# Earliest data arrival at a pin for each scene, launched by one clock
+proc min_data_arrival {pin clock_name} {
+  set vertex [lindex [$pin vertices] 0]
+  set times [dict create]
+  foreach edge {rise fall} {
+    set paths [$vertex path_iterator $edge min]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) \S+ (.*)$} [$path tag] -> scene clock rest] ||
+          $clock ne $clock_name || [string match "(clock*" $rest]} {
+        continue
+      }
+      set arrival [sta::time_sta_ui [$path arrival]]
+      if {![dict exists $times $scene] || $arrival < [dict get $times $scene]} {
+        dict set times $scene $arrival
+      }
+    }
+    $paths finish
+  }
+  return $times
+}
+
+sta::worst_slack_cmd max
+set core_mean [mean_register_arrival $block clk clk]
+set ack_delays 0
+for {set count 0} {$count < 16} {incr count} {
+  sta::worst_slack_cmd max
+  set driver [[[$block findBTerm key_ack] getNet] getFirstOutput]
+  set arrivals [min_data_arrival [get_pins [$driver getName]] key_clk]
+  set ack_slack 1e9
+  dict for {scene mean} $core_mean {
+    if {![dict exists $arrivals $scene]} {
+      error "eco.tcl: no key_clk data at key_ack's driver in scene $scene"
+    }
+    set ack_slack [expr {min($ack_slack, [dict get $arrivals $scene] - $mean - 10.0)}]
+  }
+  puts [format "eco.tcl: key_ack hold in shift %.1f ps by estimate, %d delay buffers" $ack_slack $ack_delays]
+  if {$ack_slack >= 15.0} {
+    break
+  }
+  set ack_net [[$block findBTerm key_ack] getNet]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$ack_net getName]] \
+    -buffer_name eco_key_ack_delay_$ack_delays -net_name eco_key_ack_net_$ack_delays
+  incr ack_delays
+}
+
 # Setup without the reconvergence credit, which makes every move retime
 # the tree
 repair_design
