@@ -839,6 +839,15 @@ in the same way. Leaf nets whose clock pin slew exceeds 50 ps are split by
 position into groups about 30 um across, and delay buffers that the builder
 added beyond the mean are taken out.
 
+The ECO stage on the routed database reads the extracted wires and corrects
+the tree where they differ from the builder's estimate. A leaf whose clock
+pin slew exceeds 65 ps at SS is split into groups 15 um across. The builder
+balances gated branches coarsely, and on the routed wires of r08 the
+branches of five clock gates ended 64 to 105 ps after the mean arrival at
+the core registers. A gate whose branch ends more than 55 ps after the mean
+at SS is moved onto the input net of the buffer that drives it, provided
+its earliest register then stays within 55 ps before the mean.
+
 12.2 Scan
 ---------
 
