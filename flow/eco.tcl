@@ -367,27 +367,21 @@ puts "eco.tcl: [dict size $moved] cells new, moved or resized, $touched nets to 
 
 global_route -end_incremental
 
-# Only the rerouted nets keep their guides. The routed database carries the
-# global route's guides of every net, and the detailed router then assigns
-# tracks to all of them again (240,473 vertical wires in r07's ECO route,
-# 6,195 with the guides cleared), while the first passes of an incremental
-# route keep every net that still has its wires.
-set unguided 0
-set kept_guides [dict create]
+# Every signal net is routed again from its global-route guides. The first
+# version kept the wires of the untouched nets and cleared their guides, so
+# that the router would assign tracks only to the touched ones; on r10 its
+# route then stalled at 2,439 markers after twelve iterations (5,249 after
+# the first), as the router cannot rip up and reroute a net that has no
+# guide. 'signoff help closing' (ECOs) gives the full reroute from kept
+# guides as the repeatable way, at the cost of one detailed route.
+set unrouted 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] != "NULL" && [llength [$net getGuides]] > 0} {
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
-        [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    dict set kept_guides [$net getName] $guides
-    $net clearGuides
-    incr unguided
+  if {![$net isSpecial] && [$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
   }
 }
-puts "eco.tcl: guides cleared on $unguided nets that keep their wires"
+puts "eco.tcl: wires removed from $unrouted further nets, which keep their guides"
 
 #------------------------------------------------------------------------------
 # Detailed routing and fill
@@ -397,46 +391,12 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 
-# A pin next to a new cell can lose its last access point, and the router
-# then stops with DRT-1231 on a net that the ECO did not touch: r08's ECO
-# route stopped so, 25 minutes in, on u_base/g_choice[7].row_q[15]/SE
-# ('signoff help closing', ECOs: destroy those nets' wires too and route
-# again). Each such net loses its wires, gets its global-route guides back
-# and is routed again, for at most four rounds. The repeat has not run on
-# a full ECO yet.
-proc reroute_net {block net kept_guides} {
-  if {[$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  if {[llength [$net getGuides]] == 0 && [dict exists $kept_guides [$net getName]]} {
-    foreach entry [dict get $kept_guides [$net getName]] {
-      lassign $entry layer via_layer x0 y0 x1 y1 congested to_term jumper
-      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-      $guide setIsConnectedToTerm $to_term
-      $guide setIsJumper $jumper
-    }
-  }
-}
-for {set round 1} {1} {incr round} {
-  if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
-    break
-  }
-  set pins {}
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
-    lappend pins $pin
-  }
-  if {[llength $pins] == 0 || $round >= 4} {
-    error "eco.tcl: detailed route stopped: $message"
-  }
-  foreach pin $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
-      error "eco.tcl: DRT-1231 on $pin, which is not a connected pin of the block"
-    }
-    reroute_net $block [$iterm getNet] $kept_guides
-    puts "eco.tcl: round $round, [[$iterm getNet] getName] of $pin routed again"
-  }
-}
+# r08's ECO route, with the untouched nets' wires kept, stopped 25 minutes
+# in with DRT-1231 on u_base/g_choice[7].row_q[15]/SE, a pin of a net that
+# the ECO did not touch. With every wire removed, the router finds the
+# access points of all pins afresh, as in the route stage.
+detailed_route {*}$route_args
+check_antennas -report_file $reports/5_4_eco_antennas.log
 if {![design_is_routed]} {
   error "eco.tcl: nets left unrouted"
 }
