@@ -3,6 +3,11 @@
 #------------------------------------------------------------------------------
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_input.odb 5_1_grt.sdc
+# load_design sets no dont-use list, and each ORFS stage script sets its own.
+# Without it, r10's ECO repairs put 55 HB1xp67 and 126 HB4xp67 cells into
+# the design, which the flow bars; one HB1xp67 wire buffer drove 13.7 fF at
+# 257 ps slew on the worst setup path at sign-off.
+set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] timing_report.tcl]
 source [file join [file dirname [info script]] hold_buffers.tcl]
 source [file join [file dirname [info script]] clock_nets.tcl]
