@@ -848,6 +848,13 @@ the core registers. A gate whose branch ends more than 55 ps after the mean
 at SS is moved onto the input net of the buffer that drives it, provided
 its earliest register then stays within 55 ps before the mean.
 
+The stage's edits are routed with the whole block: after the incremental
+global route every signal wire is removed, and the detailed router routes
+all nets from their global-route guides, as in the route stage. Routing only
+the touched nets, with the other nets' wires kept and their guides cleared,
+stalled at 2,439 markers in run r10, since the router cannot reroute a net
+that has no guide.
+
 12.2 Scan
 ---------
 

@@ -26,6 +26,8 @@ r05     5b33544      192       global route         -32.7      -0.44      met   
 r06     d602106      192       detailed route       -26.3      -0.15      met       0           5,277  6,846.4
 r07     d602106      192       detailed route       -33.0      -0.73      -20.3 ps  0           4      6,846.4
 r08     a51cce8      192       GDS, sign-off run    -24.8      -3.52      -10.8 ps  0           0      6,862.6
+r10-    a2d925d      192       GDS, sign-off run    -24.8      -3.52      -10.8 ps  0           0      6,862.6
+r10     ae625b9      192       GDS, sign-off run    -67.7      -2.57      met       0           0      6,881.5
 ======  ===========  ========  ===================  =========  =========  ========  ==========  =====  ===========
 
 r03 ran on an RTL that was not committed (see its record). r05 and r06 are
@@ -39,6 +41,11 @@ fast corner's, and its DRC figure is the router's final count (see its
 record). r08 is a clean rebuild to GDS whose final database was made from
 the routed database without the ECO stage; its figures are the sign-off
 command's on that database (functional mode; hold at the fast corner), and
-its DRC figure is the router's final count (see its record). "ep." counts
+its DRC figure is the router's final count (see its record). r10 is a
+clean rebuild on a new build machine whose route equals r08's; r10- is its
+routed database without the ECO stage ("r10 without ECO" in the record), and r10 is the ECO stage of commit
+ae625b9 on it, each signed off in full (see its record). r09, the ECO
+stage of commit a2d925d on r08's database, ran on a build machine that was
+replaced before it ended; nothing of it was kept. "ep." counts
 failing endpoints. "n/a" marks a figure that the stage
 does not produce.
