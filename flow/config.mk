@@ -137,5 +137,9 @@ export DETAILED_ROUTE_END_ITERATION = 20
 #------------------------------------------------------------------------------
 # ECO on the routed database
 #------------------------------------------------------------------------------
-export ECO_SETUP_MARGIN        = 0
+# Setup is repaired to 20 ps, for the spread between the repair's estimate
+# and the extracted new wires after the full reroute: r10's ECO, which
+# repaired to 0 ps without an estimate for its new nets, read -56.3 ps
+# after its route. Hold repair keeps the same setup margin.
+export ECO_SETUP_MARGIN        = 20
 export ECO_HOLD_MARGIN         = 5

@@ -310,13 +310,53 @@ for {set count 0} {$count < 16} {incr count} {
   incr ack_delays
 }
 
+#------------------------------------------------------------------------------
+# Wires out, estimates for the changed nets
+#------------------------------------------------------------------------------
+# Every signal net is routed again from its global-route guides. The first
+# version kept the wires of the untouched nets and cleared their guides, so
+# that the router would assign tracks only to the touched ones; on r10 its
+# route then stalled at 2,439 markers after twelve iterations (5,249 after
+# the first), as the router cannot rip up and reroute a net that has no
+# guide. 'signoff help closing' (ECOs) gives the full reroute from kept
+# guides as the repeatable way, at the cost of one detailed route.
+#
+# The wires go before the repairs, and the repairs estimate each net that
+# they change from its placement, while the others keep their extracted
+# values. r10's ECO repaired with the wires in place and no estimate set:
+# repair_design then falls back to wire-load models, which the platform
+# does not give, so a new net had no wire, and repair_timing, seeing a
+# routed design, takes extracted values and estimates no changed net
+# afresh. Its repairs read +0.2 ps and the rerouted result -56.3 ps, with
+# a new HB1xp67 wire buffer driving 13.7 fF at 257 ps on the worst path.
+# Estimates from the global router do not serve here: on r11's global-route
+# database the incremental route that the stage holds open then ended in
+# GRT-0183 (heap underflow during 3D maze routing, an OpenROAD fault in
+# this version's incremental global route), and a new global route of the
+# whole block read -66.7 ps against -12.2 ps on the stage's own guides.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "eco.tcl: wires removed from $unrouted nets, which keep their guides"
+if {[design_is_routed]} {
+  error "eco.tcl: the design still reads as routed without its wires"
+}
+est::set_parasitics_src placement
+report_corner_timing "extracted, after the clock and port edits" $reports/5_4_eco_edits.rpt
+
 # Setup without the reconvergence credit, which makes every move retime
-# the tree
+# the tree. Hold repair keeps the same setup margin: without it, hold
+# buffers may spend setup slack down to zero.
 repair_design
 sta::set_crpr_enabled 0
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 sta::set_crpr_enabled 1
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+             -setup_margin $::env(ECO_SETUP_MARGIN) \
              -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
              -max_iterations $::env(HOLD_MAX_ITERATIONS)} message]} {
   puts "eco.tcl: hold repair stopped: $message"
@@ -343,8 +383,8 @@ global_connect
 #------------------------------------------------------------------------------
 # Touched nets
 #------------------------------------------------------------------------------
-# A net is rerouted when its pins changed or one of its cells moved or
-# changed size
+# The incremental global route routes again each net whose pins changed or
+# one of whose cells moved or changed size
 set moved [dict create]
 dict for {name place} [cell_places $block] {
   if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
@@ -362,31 +402,14 @@ dict for {name names} [net_pins $block] {
       }
     }
   }
-  set net [$block findNet $name]
-  if {$changed && [$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$changed} {
     incr touched
   }
 }
-puts "eco.tcl: [dict size $moved] cells new, moved or resized, $touched nets to reroute"
+puts "eco.tcl: [dict size $moved] cells new, moved or resized, $touched nets to route again in the global route"
+report_corner_timing "estimated, after the repairs" $reports/5_4_eco_repaired.rpt
 
 global_route -end_incremental
-
-# Every signal net is routed again from its global-route guides. The first
-# version kept the wires of the untouched nets and cleared their guides, so
-# that the router would assign tracks only to the touched ones; on r10 its
-# route then stalled at 2,439 markers after twelve iterations (5,249 after
-# the first), as the router cannot rip up and reroute a net that has no
-# guide. 'signoff help closing' (ECOs) gives the full reroute from kept
-# guides as the repeatable way, at the cost of one detailed route.
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
-  }
-}
-puts "eco.tcl: wires removed from $unrouted further nets, which keep their guides"
 
 #------------------------------------------------------------------------------
 # Detailed routing and fill
