@@ -349,11 +349,15 @@ est::set_parasitics_src placement
 report_corner_timing "extracted, after the clock and port edits" $reports/5_4_eco_edits.rpt
 
 # Setup without the reconvergence credit, which makes every move retime
-# the tree. Hold repair keeps the same setup margin: without it, hold
-# buffers may spend setup slack down to zero.
+# the tree, and without buffer removal: removing a buffer merges the global
+# routes of its two nets, and on r11 the first such move stopped the stage
+# with GRT-0703 (no segment connects to the pin position), as the nets that
+# the clock and port edits changed have routes that no longer reach their
+# pins until the incremental route ends. Hold repair keeps the same setup
+# margin: without it, hold buffers may spend setup slack down to zero.
 repair_design
 sta::set_crpr_enabled 0
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 sta::set_crpr_enabled 1
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
              -setup_margin $::env(ECO_SETUP_MARGIN) \
