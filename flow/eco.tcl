@@ -350,11 +350,12 @@ report_corner_timing "extracted, after the clock and port edits" $reports/5_4_ec
 
 # Setup without the reconvergence credit, which makes every move retime
 # the tree, and without buffer removal: removing a buffer merges the global
-# routes of its two nets, and on r11 the first such move stopped the stage
-# with GRT-0703 (no segment connects to the pin position), as the nets that
-# the clock and port edits changed have routes that no longer reach their
-# pins until the incremental route ends. Hold repair keeps the same setup
-# margin: without it, hold buffers may spend setup slack down to zero.
+# routes of its two nets, which needs a route segment ending at the pin,
+# and on r11 the first such move, on a data path, stopped the stage with
+# GRT-0703 (no segment connects to the pin position) on the routes that
+# the incremental session had read from the guides. Hold repair keeps the
+# same setup margin: without it, hold buffers may spend setup slack down
+# to zero.
 repair_design
 sta::set_crpr_enabled 0
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
