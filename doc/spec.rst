@@ -848,12 +848,20 @@ the core registers. A gate whose branch ends more than 55 ps after the mean
 at SS is moved onto the input net of the buffer that drives it, provided
 its earliest register then stays within 55 ps before the mean.
 
-The stage's edits are routed with the whole block: after the incremental
-global route every signal wire is removed, and the detailed router routes
-all nets from their global-route guides, as in the route stage. Routing only
-the touched nets, with the other nets' wires kept and their guides cleared,
-stalled at 2,439 markers in run r10, since the router cannot reroute a net
-that has no guide.
+The stage's edits are routed with the whole block: every signal wire is
+removed before the repairs, and after the incremental global route the
+detailed router routes all nets from their global-route guides, as in the
+route stage. Routing only the touched nets, with the other nets' wires kept
+and their guides cleared, stalled at 2,439 markers in run r10, since the
+router cannot reroute a net that has no guide.
+
+The stage's repairs time the nets they do not change on the extracted
+wires and estimate each net they change from its placement. Setup is
+repaired to a 20 ps margin, which the hold repair keeps, and without
+buffer removal. In r10 the repairs ran with no estimate set, so that each
+new or changed net counted no wire, and +0.2 ps at repair became -56.3 ps
+after the reroute; in r11 the same stage with estimates read +20.1 ps at
+repair and +9.1 ps after the reroute (runs/r11_signoff.rst).
 
 12.2 Scan
 ---------

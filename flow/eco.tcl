@@ -383,11 +383,11 @@ for {set count 0} {$count < 16} {incr count} {
 # The wires go before the repairs, and the repairs estimate each net that
 # they change from its placement, while the others keep their extracted
 # values. r10's ECO repaired with the wires in place and no estimate set:
-# repair_design then falls back to wire-load models, which the platform
-# does not give, so a new net had no wire, and repair_timing, seeing a
-# routed design, takes extracted values and estimates no changed net
-# afresh. Its repairs read +0.2 ps and the rerouted result -56.3 ps, with
-# a new HB1xp67 wire buffer driving 13.7 fF at 257 ps on the worst path.
+# repair_design and repair_timing then fall back to wire-load models
+# (EST-0027 in r11a's log, before each of the three repairs), which the
+# platform does not give, so a new or changed net had no wire. Its repairs
+# read +0.2 ps and the rerouted result -56.3 ps, with a new HB1xp67 wire
+# buffer driving 13.7 fF at 257 ps on the worst path.
 # Estimates from the global router do not serve here: on r11's global-route
 # database the incremental route that the stage holds open then ended in
 # GRT-0183 (heap underflow during 3D maze routing, an OpenROAD fault in

@@ -28,6 +28,8 @@ r07     d602106      192       detailed route       -33.0      -0.73      -20.3 
 r08     a51cce8      192       GDS, sign-off run    -24.8      -3.52      -10.8 ps  0           0      6,862.6
 r10-    a2d925d      192       GDS, sign-off run    -24.8      -3.52      -10.8 ps  0           0      6,862.6
 r10     ae625b9      192       GDS, sign-off run    -67.7      -2.57      met       0           0      6,881.5
+r11a    218a362      192       ECO stage            -36.2      -0.09      -17.6 ps  0           0      n/a
+r11     7bd5151      192       GDS, sign-off run    +3.9       0          met       0           0      6,887.4
 ======  ===========  ========  ===================  =========  =========  ========  ==========  =====  ===========
 
 r03 ran on an RTL that was not committed (see its record). r05 and r06 are
@@ -44,7 +46,13 @@ command's on that database (functional mode; hold at the fast corner), and
 its DRC figure is the router's final count (see its record). r10 is a
 clean rebuild on a new build machine whose route equals r08's; r10- is its
 routed database without the ECO stage ("r10 without ECO" in the record), and r10 is the ECO stage of commit
-ae625b9 on it, each signed off in full (see its record). r09, the ECO
+ae625b9 on it, each signed off in full (see its record). r11 is a
+clean rebuild of commit 218a362 whose stages before the ECO equal r10's;
+r11a is the ECO stage of that commit (with the flow's dont-use list in the
+ECO session), its figures the stage's own report on the extracted new
+wires (hold at the fast corner), and r11 is the ECO stage of commit
+7bd5151 on the same routed database, signed off in full (see its record).
+r09, the ECO
 stage of commit a2d925d on r08's database, ran on a build machine that was
 replaced before it ended; nothing of it was kept. "ep." counts
 failing endpoints. "n/a" marks a figure that the stage

@@ -8,7 +8,7 @@ stored target with a 64-bit secret of the thread. It is implemented as one flat
 block on ASAP7 with OpenROAD-flow-scripts at 800 MHz at the aged slow corner,
 with ten SRAM macros.
 
-![bpu final database of r10 after the ECO stage, cells coloured by unit, macros grey](runs/r10_final.png)
+![bpu final database of r11 after the ECO stage, cells coloured by unit, macros grey](runs/r11_final.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and ordering
 rules are in [doc/interface.rst](doc/interface.rst), and the review findings
@@ -18,28 +18,25 @@ with their cover are in [doc/design_review.rst](doc/design_review.rst).
 
 The design is **not signed off**. The RTL is frozen at ``HIST_LEN`` 192 with
 the outline below, the testbench passes every run against the reference
-model, and the mutant and coverage bars are met. Run r10 (recorded in
-[runs/r10_signoff.rst](runs/r10_signoff.rst)) rebuilt the design with
-`make gds views` from a clean clone of commit a2d925d through the clock tree,
-global route and a detailed route with no marker. Its first ECO route, which
-kept the untouched nets' wires, stalled at 2,439 markers and was stopped;
-commit ae625b9 routes the whole block again from its guides after the ECO's
-edits, and that route ended with no marker. `make signoff-checks` on the
-final database, GDS and views after the ECO gives SIGNOFF OPEN: 25 checks
-pass and three stay open: slack (setup 67.7 ps short at the aged slow
-corner; hold met in both modes at every corner), clocks (port-register skew
-65.9 ps at SS on 13 registers, against the 62.5 ps bound) and electrical (157
-slew violations at SS, worst ``scan_out[5]`` 341 ps). The ECO's setup
-repair was judged on the old wires, and its session used cells that the
-flow bars (HB1xp67, HB4xp67); commit 12c098f sets the flow's dont-use list
-in the ECO session, which has not run yet, so `make signoff` at the head
-differs from r10 in that stage. The same routed database
-without the ECO, signed off in full as well, gives setup -24.8 ps but
-misses hold, key_ack output hold, clock skew and slew by more. The routing,
-DRC, LVS, IR drop, equivalence and gate-level simulation checks have every
-item met, and the lock check passes. Of the project's own checks, reset,
-scan shift and SLVT share pass and the clock wire by layer fails. Every miss
-stands in [signoff/pending](signoff/pending) with its figure and cause.
+model, and the mutant and coverage bars are met. Run r11 (recorded in
+[runs/r11_signoff.rst](runs/r11_signoff.rst)) rebuilt the design with
+`make gds views` from a clean clone through the clock tree, global route and
+a detailed route with no marker, and its ECO stage of commit 7bd5151
+repaired on estimates for the nets it changed, on a design without wires,
+and routed the whole block again with no marker. `make signoff-checks` on
+the final database, GDS and views meets setup and hold in both modes at SS,
+TT and FF (setup +3.9 ps at the aged slow corner, hold +2.0 ps at FF); two
+checks stay open: clocks (port-register skew 67.6 ps at SS on 13 registers
+and 63.6 ps at TT on 12, against the 62.5 ps bound) and electrical (56 slew
+violations at SS, worst ``scan_out[5]`` 340 ps). The command's verdict on
+r11 was SIGNOFF FAIL on one item, the pending row for slack that nothing
+failed under any more; that row is removed. Commit 03cf477 adds repeaters
+on the scan outputs in the ECO and has not reached sign-off, so `make
+signoff` at the head differs from r11 in that stage. The routing, DRC, LVS,
+IR drop, equivalence and gate-level simulation checks have every item met,
+and the lock check passes. Of the project's own checks, reset, scan shift
+and SLVT share pass and the clock wire by layer fails. Every miss stands in
+[signoff/pending](signoff/pending) with its figure and cause.
 
 The RTL is frozen. Further changes go in as an ECO. The outline of the 56%
 floorplan of the frozen netlist (44,419 synthesized cells, 5,503.7 um2) is
@@ -53,19 +50,19 @@ given in the following table.
 
 The targets of the hand-off sheet against the measured figures are given in
 the following table. Every timing and power figure rests on the typical-only
-SRAM views and is an estimate. Figures named r10 come from the sign-off run
-and the project's checks on the final database of run r10, made by the ECO
-stage of commit ae625b9 ([runs/r10_signoff.rst](runs/r10_signoff.rst)).
+SRAM views and is an estimate. Figures named r11 come from the sign-off run
+and the project's checks on the final database of run r11, made by the ECO
+stage of commit 7bd5151 ([runs/r11_signoff.rst](runs/r11_signoff.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, aged SS with OCV | WNS >= 0 | -67.7 ps, 206 endpoints, -2.57 ns in all (func); met in shift | r10 |
-| Hold, SS and FF | >= 0 | met in func and shift at SS, TT and FF (worst +3.7 ps); key_ack output hold met | r10 |
-| Transition, data / clock | 120 / 70 ps | 157 pins over at SS, worst scan_out[5] 341 ps; clock pin slew met at every corner | r10 |
-| SLVT share | <= 35% of cells | 1.9% (995 of 52,885 standard cells) | r10 |
-| Clock-trunk wire below M5 | pin access only | 152.47 um and 334 vias beyond pin access on 100 of 603 trunk nets | r10 |
-| Static IR drop | 2% per rail | VDD 0.80% (5.57 mV), VSS 0.96% (6.70 mV) | r10 |
-| Placed cells | about 48,000 | 46,060 at placement; 52,885 standard cells in the final database with the tree, hold and repair buffers | r10 |
+| Setup, aged SS with OCV | WNS >= 0 | +3.9 ps (func); met in shift and at TT and FF | r11 |
+| Hold, SS and FF | >= 0 | met in func and shift at SS, TT and FF (worst +2.0 ps at FF); key_ack output hold met | r11 |
+| Transition, data / clock | 120 / 70 ps | 56 pins over at SS, worst scan_out[5] 340 ps; clock pin slew met at every corner (51.8 ps at TT) | r11 |
+| SLVT share | <= 35% of cells | 2.0% (1,066 of 52,961 standard cells) | r11 |
+| Clock-trunk wire below M5 | pin access only | 151.42 um and 297 vias beyond pin access on 94 of 603 trunk nets | r11 |
+| Static IR drop | 2% per rail | VDD 0.80% (5.57 mV), VSS 0.96% (6.70 mV) | r11 |
+| Placed cells | about 48,000 | 46,060 at placement; 52,961 standard cells in the final database with the tree, hold and repair buffers | r11 |
 | Prediction slots lost | <= 0 | -237 (3,000 cycles, 2,453 predictions, 392 rewrites) | bench workload |
 | Update intake shortfall | <= 1 | 0 (1,500 updates in 3,000 cycles) | bench workload |
 | Override latency | <= 4 cycles | 3 edges, asserted in every bench run | bench |
@@ -94,10 +91,11 @@ committed files. A stage reruns when the content of its sources or the value
 of its settings changes, not their dates, so a new checkout over a kept
 `build/` reruns only what changed. `make ci` takes about 29 minutes on eight threads, most of it
 synthesis, timing-driven global placement, mutants and coverage, against an
-aim of 20. In r10 on eight threads synthesis to placement took 8 minutes,
-the clock tree 7, global routing with its repairs 8, detailed routing 55 and
-the ECO stage with its full route 75; the final report, GDS and views took
-6 minutes, and the whole sign-off run 9 minutes on twelve cores.
+aim of 20. In r11 on eight threads synthesis to placement took 8 minutes,
+the clock tree 7, global routing with its repairs 8, detailed routing 58 and
+the ECO stage with its full route 68 (beside a second ECO stage on eight
+more threads); the final report, GDS and views took 5 minutes, and the
+whole sign-off run 9 minutes on twelve cores.
 
 ## Open items
 
