@@ -239,65 +239,6 @@ foreach bterm [$block getBTerms] {
 }
 
 #------------------------------------------------------------------------------
-# Output repeaters
-#------------------------------------------------------------------------------
-# An output port more than 100 um from its driver gets BUFx4 repeaters at
-# most 90 um apart along an L from the driver to the pin, the last at the
-# core edge by the pin. scan_reorder.tcl places each chain's output buffer
-# beside the chain's last flop, and the scan outputs leave on the left edge
-# while seven chains end on the right: r11 left 182 to 256 um of wire on
-# scan_out[0], [3], [4], [5] and [6], up to 340 ps at the port at SS
-# against the 120 ps limit, and repair_design did not split those nets.
-set dbu [$block getDbUnitsPerMicron]
-set out_reach [expr {90.0 * $dbu}]
-set out_span [expr {100.0 * $dbu}]
-set out_repeaters 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net == "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver == "NULL"} {
-    continue
-  }
-  set box [$driver getBBox]
-  set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
-  set pin [$bterm getBBox]
-  set x1 [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
-  set y1 [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
-  set dx [expr {abs($x1 - $x0)}]
-  set dy [expr {abs($y1 - $y0)}]
-  set span [expr {$dx + $dy}]
-  if {$span <= $out_span} {
-    continue
-  }
-  set count [expr {int(ceil($span / $out_reach))}]
-  set sx [expr {$x1 >= $x0 ? 1 : -1}]
-  set sy [expr {$y1 >= $y0 ? 1 : -1}]
-  for {set k 1} {$k <= $count} {incr k} {
-    set along [expr {double($span) * $k / $count}]
-    if {$along <= $dx} {
-      set x [expr {$x0 + $sx * $along}]
-      set y $y0
-    } else {
-      set x $x1
-      set y [expr {$y0 + $sy * ($along - $dx)}]
-    }
-    # Each repeater goes between the port's present driver and the port
-    set port_net [[$block findBTerm [$bterm getName]] getNet]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$port_net getName]] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_out_repeater_$out_repeaters -net_name eco_out_net_$out_repeaters
-    incr out_repeaters
-  }
-  puts [format "eco.tcl: %d repeaters on %s, %.1f um from its driver" $count [$bterm getName] \
-    [expr {double($span) / $dbu}]]
-}
-puts "eco.tcl: $out_repeaters output repeaters"
-
-#------------------------------------------------------------------------------
 # key_ack hold in shift
 #------------------------------------------------------------------------------
 # key_ack leaves a key_clk register. In shift one test clock drives both
