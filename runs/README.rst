@@ -30,6 +30,7 @@ r10-    a2d925d      192       GDS, sign-off run    -24.8      -3.52      -10.8 
 r10     ae625b9      192       GDS, sign-off run    -67.7      -2.57      met       0           0      6,881.5
 r11a    218a362      192       ECO stage            -36.2      -0.09      -17.6 ps  0           0      n/a
 r11     7bd5151      192       GDS, sign-off run    +3.9       0          met       0           0      6,887.4
+r11c    03cf477      192       GDS, sign-off run    -58.0      -0.29      -9.0 ps   0           0      6,889.2
 ======  ===========  ========  ===================  =========  =========  ========  ==========  =====  ===========
 
 r03 ran on an RTL that was not committed (see its record). r05 and r06 are
@@ -51,7 +52,9 @@ clean rebuild of commit 218a362 whose stages before the ECO equal r10's;
 r11a is the ECO stage of that commit (with the flow's dont-use list in the
 ECO session), its figures the stage's own report on the extracted new
 wires (hold at the fast corner), and r11 is the ECO stage of commit
-7bd5151 on the same routed database, signed off in full (see its record).
+7bd5151 on the same routed database, signed off in full; r11c is the ECO
+stage of commit 03cf477 (output repeaters) on it, signed off in full and
+reverted by commit 09090a2 (see r11's record).
 r09, the ECO
 stage of commit a2d925d on r08's database, ran on a build machine that was
 replaced before it ended; nothing of it was kept. "ep." counts

@@ -20,6 +20,10 @@ copy of the build folder:
   wires, 20 ps setup margin, no buffer removal), then the final report, GDS
   and views, and ``make signoff-checks``.
 
+A third ECO stage, r11c (commit 03cf477, output repeaters), ran after them
+from the same routed database and was signed off in full; its section
+below gives why commit 09090a2 reverts it.
+
 Commit e9bfe59 and the commit of this record change comments of
 flow/eco.tcl only. Every
 timing and power figure rests on the typical-only SRAM views and is an
@@ -195,12 +199,54 @@ fails with 151.42 um and 297 vias below M5 beyond pin access on 94 of 603
 trunk nets. The target checks pass. runs/signoff.csv is the record of the
 r11 run, and runs/r11_final.png the layout picture of its final database.
 
+Run r11c: output repeaters
+==========================
+
+Commit 03cf477 added BUFx4 repeaters, at most 90 um apart, on each output
+more than 100 um from its driver: 18 on scan_out[0] to [6] (179 to 236 um
+from their drivers). r11c ran its ECO stage from r11's routed database
+(23:19 to 00:26 by the files' times, beside a landing run of the CI for
+part of it), then the final report, GDS and views, and ``make
+signoff-checks`` on the result. Its repairs were
+r11's (77 buffers in 81 nets, 128 cells resized, 185 hold buffers), and its
+route ended with no marker. The stage's report on the new wires read
+-58.0 ps setup and -16.4 ps hold at FF, with 58 slew violations. The
+command's last line reads::
+
+    SIGNOFF FAIL bpu (not signed off): 25 passed; failed: clocks; open:
+    slack, electrical; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record
+
+==============================  ====================  ====================
+Item                            r11                   r11c
+==============================  ====================  ====================
+Setup, func, SS                 +3.9 ps, met          -58.0 ps, 22 ep.
+Hold, func and shift, FF        +2.0 ps, met          -9.0 ps, 21 ep.
+Port-register skew, SS / TT     67.6 / 63.6 ps        60.2 / 56.6 ps, met
+Slew over 120 ps, SS / TT / FF  56 / 9 / 9            58 / 20 / 20
+Worst slew, SS                  scan_out[5] 340 ps    repeater input 193 ps
+Trunk wire below M5             151.42 um, 94 nets    121.80 um, 100 nets
+==============================  ====================  ====================
+
+The worst setup path runs from ``u_meta_queue/g_thread[1].head_q[0]`` to
+the address of ``u_btb/u_way_b1w0/u_ram``, the hold misses are scan inputs
+in ``u_base``'s choice rows, and the clocks check fails only on its pending
+row (every skew item met). The scan outputs left the slew list; one
+repeater's input reads 193 ps, and pins of ``u_fetch_loop`` that met in
+r11 now read up to 172 ps. The repairs were the same, so the differences
+come from the full reroute of a netlist changed by 18 cells, clock nets
+included: the ECO's result moves by tens of picoseconds with the route.
+Commit 09090a2 reverts 03cf477, so that the head's ECO stage is r11's.
+
 Open
 ====
 
-- Commit 03cf477 adds BUFx4 repeaters, at most 90 um apart, on each output
-  more than 100 um from its driver: 18 on the seven scan outputs in a trial
-  on r11's ECO input. It has not run to sign-off yet.
+- The ECO routes every net again, clock nets included, and its timing
+  moves by tens of picoseconds from one netlist to the next (r11 against
+  r11c). Keeping the clock wires of the nets that the ECO leaves alone is
+  not tried yet.
+- The scan outputs' slew: repeaters as in r11c, spaced closer than 90 um,
+  once the route's spread is under control.
 - The two clock-leaf group inputs over 120 ps, and 49 data pins between
   120 and 141 ps at SS.
 - The port-register skew of 13 registers at SS and 12 at TT.

@@ -30,9 +30,12 @@ checks stay open: clocks (port-register skew 67.6 ps at SS on 13 registers
 and 63.6 ps at TT on 12, against the 62.5 ps bound) and electrical (56 slew
 violations at SS, worst ``scan_out[5]`` 340 ps). The command's verdict on
 r11 was SIGNOFF FAIL on one item, the pending row for slack that nothing
-failed under any more; that row is removed. Commit 03cf477 adds repeaters
-on the scan outputs in the ECO and has not reached sign-off, so `make
-signoff` at the head differs from r11 in that stage. The routing, DRC, LVS,
+failed under any more; that row is removed. The head's ECO stage is r11's
+(flow/eco.tcl differs in comments only). Run r11c added repeaters on the
+scan outputs in the ECO (commit 03cf477): the ports left the slew list, but
+after the full reroute setup missed by 58.0 ps and hold by 9.0 ps, so commit
+09090a2 reverts it; the ECO's result moves by tens of picoseconds with the
+route, which is listed as open. The routing, DRC, LVS,
 IR drop, equivalence and gate-level simulation checks have every item met,
 and the lock check passes. Of the project's own checks, reset, scan shift
 and SLVT share pass and the clock wire by layer fails. Every miss stands in
