@@ -308,7 +308,7 @@ cts: $(RESULTS)/4_cts.odb
 # timing at both corners are in the reports before detailed routing starts.
 GRT_SCRIPTS     := flow/route_prepare.tcl flow/route_finish.tcl flow/clock_nets.tcl \
                    flow/clock_report.tcl flow/timing_report.tcl flow/hold_buffers.tcl \
-                   flow/leaf_split.tcl flow/eco_common.tcl flow/clock_edits.tcl
+                   flow/leaf_split.tcl flow/eco_common.tcl flow/clock_edits.tcl flow/trunk_rows.tcl
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.src $(STAMPS)/grt.vars
 	$(ORFS) do-5_1_grt

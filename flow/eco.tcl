@@ -65,6 +65,7 @@ set places_before [cell_places $block]
 #------------------------------------------------------------------------------
 # Repair
 #------------------------------------------------------------------------------
+set ::trunk_cells_stay 1
 source [file join [file dirname [info script]] route_prepare.tcl]
 global_route -start_incremental
 

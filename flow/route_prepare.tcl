@@ -110,3 +110,11 @@ puts "route_prepare.tcl: clock_trunk rule on $trunk trunk nets, $leaf leaf nets 
 foreach name $mixed {
   puts "route_prepare.tcl: $name feeds clock pins and a buffer, routed as a leaf"
 }
+
+#------------------------------------------------------------------------------
+# Trunk cells out of the strap rows (global route stage only)
+#------------------------------------------------------------------------------
+if {![info exists ::trunk_cells_stay]} {
+  source [file join [file dirname [info script]] trunk_rows.tcl]
+  trunk_cells_off_strap_rows $block $strap_margin
+}
