@@ -877,6 +877,23 @@ router then drew those trunk runs on M4 under the straps. In r11, 64 of the
 of a strap pair. The M6 capacity over each strap, widened by 0.08 um on each
 side, is therefore kept back from the global router.
 
+That kept-back capacity leaves no M6 track for a trunk wire in the two gcell
+rows under each strap pair. The global router routes in two dimensions first
+and gives the layers after, so a trunk net whose pins all lie in such a row
+ran along it, found no M6 there and was given M4 below its layer range. In
+run r13 the global route gave 8 trunk nets 111.7 um of M4 guides (the root
+nets of two history word clocks, 38.8 and 25.7 um) and took the rule off 17
+trunk nets to remove overflow, and the detailed router drew those runs on
+M4. Before the global route, each cell on a trunk net with a trunk pin in
+those rows is therefore moved to the nearest row outside them at the same x,
+and the placement is legalised, three rounds at most (flow/trunk_rows.tcl).
+On r13's tree database 393 cells had pins there and 170 stayed, put back by
+the legaliser where the rows outside were full; the global route then gave
+no trunk net a guide below M5 and kept every net's rule. Without the
+kept-back capacity the global route gives no trunk guide below M5 either,
+but the detailed router then finds the rows full and draws the runs on M4,
+as in r11. The ECO stage moves no cell for this.
+
 The ECO stage on the routed database reads the extracted wires and makes the
 same clock edits where those still miss, with a bound of 100 ps at a clock
 load pin and 55 ps for a late branch, and splits a leaf whose clock pin slew
