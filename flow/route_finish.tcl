@@ -69,8 +69,17 @@ for {set round 0} {$round < 2} {incr round} {
     break
   }
 }
+
+# A gate move can leave a buffer without loads, which is removed with its
+# net. The global router keeps that net's route unless the removal happens
+# inside the incremental route, and the estimate then crashed on it.
+global_route -start_incremental
 move_late_gates $block 55.0 route_finish.tcl
-route_clock_edits $legal_reach $reports/congestion_clock_gates.rpt
+trunk_rule_on_new_nets $block route_finish.tcl
+estimate_parasitics -placement
+detailed_placement -max_displacement $legal_reach
+global_route -end_incremental -congestion_report_file $reports/congestion_clock_gates.rpt
+estimate_parasitics -global_routing
 for {set round 0} {$round < 3} {incr round} {
   set edits [speed_late_branches 50.0 1 route_finish.tcl]
   incr edits [slow_early_branches 50.0 grt_$round]
