@@ -11,19 +11,18 @@ Conness-BPU integration
 =========
 
 The Conness-BPU is delivered as one hard block, ``bpu``, which is placed once
-in each core of the chip. It is a flat level with ten SRAM macros and 52,961
-standard cells in the final database of run r11. It runs on two asynchronous
+in each core of the chip. It is a flat level with ten SRAM macros and 53,374
+standard cells in the final database of run r14, release 1.0 (commit
+ee61c33). It runs on two asynchronous
 clocks (``clk`` at 800 MHz and ``key_clk`` at 500 MHz) and has one supply pair
 (VDD and VSS). Its function, ports and ordering rules are given in the
 Conness-BPU specification and the Conness-BPU interface.
 
-The block is not signed off. The figures below come from run r11, and are
-replaced by those of a later release run. Run r13 has since met the
-port-register skew (50.1 ps at SS against 62.5 ps) with a mean clk arrival
-of 334.1 ps at SS (runs/r13_clock_grt.rst); the models of r11 were written
-without the derates of the constraints and must not be used. Every
-timing and power figure rests on the typical-only SRAM views and is an
-estimate (Section 9.2).
+The block is not signed off. The figures below come from run r14, the
+``make signoff`` of release 1.0 (runs/r14_release.rst), which misses setup
+by 1.1 ps on one redirect path and leaves clock-trunk wire below M5
+(Section 9.2). Every timing and power figure rests on the typical-only SRAM
+views and is an estimate.
 
 2. Floorplan
 ============
@@ -56,7 +55,7 @@ The 506 signal pins are grouped by the neighbour that they face. Each pin is
 a 0.024 x 0.084 um rectangle at the die edge, on M5 on the north and south
 edges and on M4 on the east and west edges. The pins by edge are given in the
 following table, with positions from the die's lower-left corner in the
-abstract of run r11.
+abstract of run r14.
 
 =====  =============================  ===============================  ====  =====  ================================
 Edge   Neighbour                      Ports                            Pins  Layer  Span (um)
@@ -141,21 +140,25 @@ neighbour's registers is taken out of these budgets.
 -----------
 
 The worst slack of each interface in the functional mode of the sign-off of
-run r11 is given in the following table, setup at SS and hold at FF. All
-ports meet their budgets.
+run r14 is given in the following table, setup at SS and hold at FF. The
+redirect inputs miss their budget by 1.1 ps on one path, and every other
+port meets its budget.
 
 ==================================  ==========  =========  ==================================================
 Ports                               Setup (ps)  Hold (ps)  Worst setup path
 ==================================  ==========  =========  ==================================================
-``redir_*``                         +3.9        +22.0      ``redir_tid`` to ``u_btb/tag_q[18]``
-``pred_ready``                      +15.8       +38.7      ``pred_ready`` to ``u_fetch_loop/pred_taken[7]``
-``upd_valid``, ``upd_data``         +153.0      +30.2      ``upd_valid`` to the packet clock gate
-``fetch_*``, ``pred_*``, ``ovr_*``  +196.3      +33.5      ``rst_core`` to ``fetch_valid``
-``upd_ready``                       +204.7      +99.0      ``rst_core`` to ``upd_ready``
-``rst_n``                           +318.5      +35.4      ``rst_n`` to ``rst_core``
-``key_*`` inputs                    +642.1      +14.3      ``key_req`` to the key data clock gate
-``key_ack``                         +596.5      +123.6     ``rst_key`` to ``key_ack``
+``redir_*``                         -1.1        +22.4      ``redir_tid`` to ``u_fetch_loop/pred_next_va[27]``
+``pred_ready``                      +22.8       +25.6      ``pred_ready`` to the enable of a skid entry gate
+``upd_valid``, ``upd_data``         +155.8      +27.9      ``upd_valid`` to the packet clock gate
+``fetch_*``, ``pred_*``, ``ovr_*``  +190.4      +31.8      ``rst_core`` to ``fetch_valid``
+``upd_ready``                       +193.8      +107.8     ``rst_core`` to ``upd_ready``
+``rst_n``                           +247.8      +42.1      ``rst_n`` to ``rst_core``
+``key_*`` inputs                    +648.3      +15.1      ``key_req`` to the key data clock gate
+``key_ack``                         +622.6      +123.0     the acknowledge synchronizer to ``key_ack``
 ==================================  ==========  =========  ==================================================
+
+The input slacks are the worst over the endpoints whose worst path starts
+at that port group, as the sign-off's path table lists them.
 
 4. Clocks
 =========
@@ -168,35 +171,35 @@ tree of the block. The chip's clock tree delivers ``clk`` to the pin early
 enough that the block's mean register arrival lines up with the clock at the
 neighbours' registers, and keeps its transition at the pin within 70 ps. The
 insertion delay to balance is the mean arrival of the following table, which
-the sign-off of run r11 measured from the clock pin to the active edge of each
+the sign-off of run r14 measured from the clock pin to the active edge of each
 register (macros and clock gates left out), midway between the early and late
 arrival under the derates of each corner.
 
 =======================  ========================  ========  ========  ========
 Clock                    Pins                      SS (ps)   TT (ps)   FF (ps)
 =======================  ========================  ========  ========  ========
-``clk``, func            ``clk``                   339.8     242.9     193.1
-``key_clk``, func        ``key_clk``               176.4     124.4     98.2
-test clock, shift        ``clk`` and ``key_clk``   337.9     241.5     192.0
+``clk``, func            ``clk``                   333.8     237.8     188.5
+``key_clk``, func        ``key_clk``               171.5     121.0     95.7
+test clock, shift        ``clk`` and ``key_clk``   331.9     236.4     187.4
 =======================  ========================  ========  ========  ========
 
 The spread of the port registers about the mean is bounded by 5% of the
-period. The figures of run r11 are given in the following table.
+period. The figures of run r14 are given in the following table.
 
 ===========  ======  ===========  ==========  ==========================================
 Clock        Corner  Spread (ps)  Bound (ps)  Result
 ===========  ======  ===========  ==========  ==========================================
-``clk``      SS      67.6         62.5        13 of 5,851 registers over, open
-``clk``      TT      63.6         62.5        12 registers over, open
-``clk``      FF      60.9         62.5        met
-``key_clk``  SS      24.4         100         met
-``key_clk``  TT      18.5         100         met
-``key_clk``  FF      15.3         100         met
+``clk``      SS      48.8         62.5        met, all 5,851 registers
+``clk``      TT      37.9         62.5        met
+``clk``      FF      33.1         62.5        met
+``key_clk``  SS      18.9         100         met, all 68 registers
+``key_clk``  TT      13.9         100         met
+``key_clk``  FF      11.4         100         met
 ===========  ======  ===========  ==========  ==========================================
 
-The latest port register at SS is ``u_update/indirect_entry[4]``, at 407.5 ps.
-The clock pin transition is 51.8 ps at TT. The clock trunk leaves M5 to M7 for
-151.42 um of wire and 297 vias beyond pin access, on 94 of 603 trunk nets,
+The latest port register at SS is ``u_update/valid3``, at 382.5 ps.
+The clock pin transition is 42.9 ps at TT. The clock trunk leaves M5 to M7 for
+180.74 um of wire and 280 vias beyond pin access, on 94 of 608 trunk nets,
 which stands open against the specification's rule of pin access only.
 
 The timing models carry the following values on their clock pins (rising
@@ -205,17 +208,17 @@ edge).
 ====================  ===========  =================  =============  ===========
 Model                 Pin          Capacitance (fF)   Earliest (ps)  Latest (ps)
 ====================  ===========  =================  =============  ===========
-``bpu_ss_aged.lib``   ``clk``      10.9               251.8          373.1
-``bpu_ss_aged.lib``   ``key_clk``  8.6                131.3          171.7
-``bpu_ff.lib``        ``clk``      11.2               152.6          246.5
-``bpu_ff.lib``        ``key_clk``  8.9                78.9           104.5
+``bpu_ss_aged.lib``   ``clk``      10.6               236.9          385.5
+``bpu_ss_aged.lib``   ``key_clk``  7.4                123.2          182.2
+``bpu_ff.lib``        ``clk``      10.9               143.0          224.8
+``bpu_ff.lib``        ``key_clk``  7.7                73.9           103.7
 ====================  ===========  =================  =============  ===========
 
-The models were written in a separate session on the parasitics of the flow
-and were not compared with the sign-off timing. Note that the latest port
-register of the sign-off (407.5 ps) lies beyond the latest clock-tree path of
-the SS model (373.1 ps). The tree of the chip is therefore balanced to the
-mean of the first table.
+The models were written one corner to a session on the parasitics of the
+flow, with the constraints' derates annotated, and ``make check-model``
+compared their setup, hold and clock-to-output on ports of every interface
+with the block's own timing at the same corner. The tree of the chip is
+balanced to the mean of the first table.
 
 4.2 Key clock and shift clock
 -----------------------------
@@ -227,7 +230,7 @@ interface, Section 2.4).
 
 In scan shift the tester drives one 100 MHz clock into both ``clk`` and
 ``key_clk``. The two trees are balanced separately, and at SS the key tree
-arrives about 163 ps before the core tree. The lockup latch of chain 7
+arrives about 162 ps before the core tree. The lockup latch of chain 7
 covers that difference (Section 7).
 
 5. Resets
@@ -306,7 +309,7 @@ Full scan uses eight chains, stitched by location and restitched leaf net by
 leaf net after the clock tree. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``, and no chain inverts. ``scan_en`` is held at 1 in scan shift
 and at 0 in every other mode. It is also the test enable of the clock gates,
-which therefore pass the clock in shift. The chains of run r11 are given in
+which therefore pass the clock in shift. The chains of run r14 are given in
 the following table, with pin positions on the west edge.
 
 =====  ==================  ===================  =====  ==================================================
@@ -326,24 +329,23 @@ Chain  ``scan_in`` y (um)  ``scan_out`` y (um)  Flops  Content
 All 5,920 flops lie on the chains. The lockup latch (``scan_lockup_key``) is
 clocked from the leaf of the last key flop and is open while that clock is
 low. The core flop after it then captures at the next edge whatever the skew
-between the two trees. The shift figures of run r11
+between the two trees. The shift figures of run r14
 are given in the following table.
 
 ===========================================  ==================================================
 Item                                         Result
 ===========================================  ==================================================
 Shift clock and port budgets                 10 ns, 5.0 ns in and out
-Setup of the shift mode, SS                  +4.326 ns
-Hold of the shift mode, FF                   +1.98 ps
-``scan_in`` hold, FF                         +30.5 ps
-``scan_out`` output hold, FF                 +49.1 ps
+Setup of the shift mode, SS                  +4.328 ns
+Hold of the shift mode, FF                   +8.96 ps
+``scan_in`` hold, FF                         +26.6 ps
+``scan_out`` output hold, FF                 +50.7 ps
 Scan shift simulation                        256 bits through each chain, none wrong
-``scan_out`` transition, SS                  ``scan_out[5]`` 339.8 ps, ``[6]`` 294.6 ps, ``[3]`` 262.4 ps,
-                                             ``[4]`` 191.2 ps, ``[0]`` 178.1 ps, open against 120 ps
+``scan_out`` transition, SS                  within 120 ps, worst ``scan_out[0]`` at 106.2 ps
 ===========================================  ==================================================
 
-The scan outputs are driven from the chains' last flops on the east side of
-the block, with 182 to 256 um of wire to their pins. Capture cycles are not a
+Each chain ends at the flop nearest its ``scan_out`` pin, and the output
+nets are buffered before routing. Capture cycles are not a
 sign-off mode and were not timed. They would need the two clock trees
 balanced to each other, or the key crossing masked by the pattern generator.
 
@@ -355,7 +357,7 @@ balanced to each other, or the key crossing masked by the pattern generator.
 
 The block has one supply pair and no other domain. Its pins are the M9 straps
 of its mesh, upright over the whole core height, as given in the following
-table from the abstract of run r11.
+table from the abstract of run r14.
 
 =====  =====  ======  ==========  ==========  =======================  ==================
 Net    Layer  Straps  Width (um)  Pitch (um)  Strap centres, x (um)    Extent, y (um)
@@ -393,7 +395,7 @@ The current under each tile is estimated by the flow (``make ir``) from
 Liberty power at the slow corner with an activity of 0.1 and the macro power
 of the specification, at 0.63 V, on the clock-tree database of run r06. It
 totals 69.0 mW (109.5 mA) and is given in the following table. It was not
-regenerated on run r11.
+regenerated on run r14.
 
 =================  ==========  ============  =============  ===============
 Tile rows, y (um)  x 0 to 50   x 50 to 100   x 100 to 150   x 150 to 197.9
@@ -403,24 +405,23 @@ Tile rows, y (um)  x 0 to 50   x 50 to 100   x 100 to 150   x 150 to 197.9
 0 to 50            4.6 mA      6.2 mA        5.5 mA         13.3 mA
 =================  ==========  ============  =============  ===============
 
-The sign-off of run r11 gives 66.27 mW on the bench workload at TT, of which
-the macros take 55.19 mW.
+The sign-off of run r14 gives 66.25 mW on the bench workload at TT, of which
+the macros take 55.20 mW.
 
 8.3 IR drop budget
 ------------------
 
 In the chip the drop inside the block adds to the drop of the package and of
 the chip's grid ahead of the bump landings, so the specification's limit of 2%
-per rail is shared between them. The sign-off of run r11 measured the static
+per rail is shared between them. The sign-off of run r14 measured the static
 drop of the block from ideal supplies at the landings (110 VDD and 120 VSS
-feed points on the M9 straps), with the workload power of 66.3 mW and a 0.70 V
+feed points on the M9 straps), with the workload power of 66.2 mW and a 0.70 V
 supply. The share that remains for the chip is given in the following table.
 
 =====  =============  ================  =========================================  =================
-Rail   Limit          Block, r11        Worst point                                Left for the chip
+Rail   Limit          Block, r14        Worst point                                Left for the chip
 =====  =============  ================  =========================================  =================
-VDD    2% (14.0 mV)   0.80% (5.57 mV)   ``u_meta_queue/u_queue/u_ram`` (175.0,     1.20% (8.43 mV)
-                                        16.1)
+VDD    2% (14.0 mV)   0.80% (5.63 mV)   ``clock_macro_1_driver`` (100.6, 121.2)    1.20% (8.37 mV)
 VSS    2% (14.0 mV)   0.96% (6.70 mV)   ``u_tagged/u_table1/u_ram`` (10.5, 100.3)  1.04% (7.30 mV)
 =====  =============  ================  =========================================  =================
 
@@ -433,14 +434,13 @@ specification's figure added to the typical-only Liberty power.
 9.1 Files
 ---------
 
-``make gds views`` builds the hand-off files from the final database, and
-``make check-clock-layers`` writes the clock wire report. They are listed in
-the following table.
+``make views`` builds the hand-off files from the final database into
+build/flow/views. They are listed in the following table.
 
 ========================================================  ===========================================================
 File                                                      Content
 ========================================================  ===========================================================
-``build/flow/orfs/results/asap7/bpu/base/6_final.gds``    routed layout
+``build/flow/views/bpu.gds``                              routed layout, a copy of 6_final.gds
 ``build/flow/views/bpu.lef``                              abstract with the outline, signal pins, M9 power pins and
                                                           the obstruction of M1 to M9
 ``build/flow/views/bpu_ss_aged.lib``                      timing model at SS (0.63 V, 100 C) with the aged derates
@@ -450,7 +450,7 @@ File                                                      Content
 ``build/flow/views/bpu.spef``                             parasitics of the final database, one set for every corner
 ``build/flow/views/bpu_func.sdc``                         functional constraints, written at the slow corner
 ``build/flow/views/bpu_shift.sdc``                        scan shift constraints, written at the slow corner
-``build/checks/clock_layers.txt``                         clock wire by layer, trunk and leaf, with the trunk wire
+``build/flow/views/bpu_clock_layers.txt``                 clock wire by layer, trunk and leaf, with the trunk wire
                                                           below M5 beyond pin access
 ========================================================  ===========================================================
 
@@ -464,24 +464,20 @@ that pass a macro, and every power and IR figure are therefore estimates. The
 macro cells in the GDS hold no shapes, because the SRAMs of the kit have no
 layout. A chip-level DRC or LVS sees them as empty cells.
 
-The written ``bpu_func.sdc`` and both models come from a flow session in which
-``scan_en`` is left free (``SCAN_EN_FREE``). That SDC therefore moves the setup
-check of every scan input and scan enable to the eighth edge and holds no case
-analysis on ``scan_en``. The chip's functional mode must hold ``scan_en`` at 0,
-as the sign-off does. Both written SDCs carry the aged derates of the slow
-corner.
+The written ``bpu_func.sdc`` holds ``scan_en`` at 0 by case analysis, as the
+sign-off does, and both models are written with it. The flow itself leaves
+``scan_en`` free so that shift paths get their hold repair. Both written SDCs
+carry the aged derates of the slow corner.
 
-The open items of run r11 are the port-register spread of Section 4.1, the
-transitions of 56 pins at SS (the scan outputs of Section 7 among them), and
-the trunk wire below M5.
+The open items of run r14 are the setup miss of 1.1 ps on the redirect path
+of Section 3.3 and the trunk wire below M5 of Section 4.1.
 
 10. Sources
 ===========
 
-The figures were read from the sign-off report of run r11 (its timing, clock,
-IR and power items), the hand-off views and flow logs of that run, and the
-project's checks on its final database. The tile currents come from the
-flow's estimate on run r06. Nothing was run for this document. The models were
-not compared with the sign-off timing, no model exists at TT, the IR drop was
+The figures were read from the sign-off report of run r14 (its timing, clock,
+IR and power items), the hand-off views of that run, and the project's checks
+on its final database. The tile currents come from the flow's estimate on
+run r06. Nothing was run for this document. No model exists at TT, the IR drop was
 analysed in the functional mode only, and no chip-level clock balancing, IR
 analysis or DRC has been run with these views.

@@ -35,6 +35,8 @@ r12     609c289      192       trim stage, route    n/a        n/a        n/a   
 r13a    f0f3cc4      192       global route         -16.5      -0.33      met       0           n/a    n/a
 r13k    293ec84      192       ECO stage            +13.7      0          +3.4 ps   0           1      n/a
 r13     293ec84      192       GDS, sign-off run    +5.0       0          met       0           0      6,939.5
+r14     ee61c33      192       GDS, sign-off run    -1.1       -0.001     met       0           0      6,940.7
+r15     1121e9d      192       detailed route       -0.3       -0.0003    met       0           0      n/a
 ======  ===========  ========  ===================  =========  =========  ========  ==========  =====  ===========
 
 r03 ran on an RTL that was not committed (see its record). r05 and r06 are
@@ -72,6 +74,12 @@ routed database with the untouched clock nets' wires kept, its figures the
 stage's own report (hold at FF) and its DRC figure the router's count after
 twenty passes. The picture of r13's final database is runs/r13_final.png,
 and its clock trunk by layer runs/r13_clock.png.
+r14 is ``make signoff`` on a clean clone of commit ee61c33, release 1.0,
+its figures the sign-off command's. r15 is the flow of commit 1121e9d from
+a clean clone to the detailed route (its timing figures at global route,
+its DRC figure the router's final count); its ECO stage was stopped before it
+ended (see their records). The pictures of r14's final database are
+runs/r14_final.png and runs/r14_clock.png.
 r09, the ECO
 stage of commit a2d925d on r08's database, ran on a build machine that was
 replaced before it ended; nothing of it was kept. "ep." counts

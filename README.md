@@ -8,38 +8,44 @@ stored target with a 64-bit secret of the thread. It is implemented as one flat
 block on ASAP7 with OpenROAD-flow-scripts at 800 MHz at the aged slow corner,
 with ten SRAM macros.
 
-![bpu final database of r13 after the ECO stage, cells coloured by unit, macros grey](runs/r13_final.png)
+![bpu final database of release 1.0 (run r14), cells coloured by unit, macros grey](runs/r14_final.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and ordering
-rules are in [doc/interface.rst](doc/interface.rst), and the review findings
-with their cover are in [doc/design_review.rst](doc/design_review.rst).
+rules are in [doc/interface.rst](doc/interface.rst), the review findings
+with their cover are in [doc/design_review.rst](doc/design_review.rst), and
+the chip team's notes are in [doc/integration.rst](doc/integration.rst).
 
-## Status
+## Release 1.0
 
-The design is **not signed off**. The RTL is frozen at ``HIST_LEN`` 192 with
-the outline below, the testbench passes every run against the reference
-model, and the mutant and coverage bars are met; the one surviving mutant is
-shown unobservable by the proof `formal-idle-read`. Run r13 (recorded in
-[runs/r13_clock_grt.rst](runs/r13_clock_grt.rst)) rebuilt r11's placement
-from the clock tree on with the clock edits at global route of commit
-b74ef96, the scan chains ending by their ports and slew margins, and its ECO
-stage routed every net again with no marker. `make signoff-checks` on its
-final database meets setup and hold in both modes at every corner (setup
-+5.0 ps at the aged slow corner, hold +9.0 ps at FF) and the port-register
-skew at every corner (50.1 ps at SS against 62.5 ps, all 5,851 registers).
-The command's verdict was SIGNOFF FAIL on the clocks check's pending row
-alone, which nothing failed under any more and which is removed; one check
-stays open: electrical (one pin, u_override/_2009_/A, at 126.1 ps at SS
-against 120 ps). Of the project's own checks, reset, scan shift, SLVT share,
-the abstract LEF and the timing models pass, and the clock wire by layer
-fails (230.14 um of trunk wire below M5 beyond pin access). r13's stages
-before the tree are r11's, and no clean rebuild of the head has been run.
-Every miss stands in [signoff/pending](signoff/pending) with its figure and
-cause.
+Release 1.0 is commit ee61c33. Run r14 built it with `make signoff` from a
+clean clone ([runs/r14_release.rst](runs/r14_release.rst)), and the sign-off
+command ended with this line:
 
-The RTL is frozen. Further changes go in as an ECO. The outline of the 56%
-floorplan of the frozen netlist (44,419 synthesized cells, 5,503.7 um2) is
-given in the following table.
+    SIGNOFF FAIL bpu (not signed off): 26 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The design is **not signed off**. The electrical check failed only because
+its pending row had nothing left under it, and the row is removed. Two items
+stay open in [signoff/pending](signoff/pending):
+
+- setup in the functional mode at SS, -1.1 ps on one of 19,087 endpoints
+  (`redir_tid` to `u_fetch_loop/pred_next_va[27]`), where the ECO stage read
+  +14.9 ps on its own extraction;
+- the project's clock-wire-by-layer check, 180.74 um of clock-trunk wire
+  below M5 beyond pin access on 94 of 608 trunk nets.
+
+The project's other checks pass: reset, scan shift through all eight chains,
+SLVT share, the abstract LEF, the timing models, and the floorplan and scan
+targets. The RTL is frozen at `HIST_LEN` 192, and the testbench, mutant and
+coverage bars are met; the one surviving mutant is shown unobservable by the
+proof `formal-idle-read`.
+
+Commits after the release are not part of it. Commit 2910a13 moves the
+clock-trunk cells out of the gcell rows under the M6 strap pairs before the
+global route, and run r15 ([runs/r15_trunk_rows.rst](runs/r15_trunk_rows.rst))
+halved the trunk wire below M5 after the detailed route (91.48 um against
+179.67 um for r14); its ECO stage and sign-off have not run.
+
+The outline was fixed at RTL freeze and is given in the following table.
 
 | Item | Value |
 |---|---|
@@ -47,23 +53,21 @@ given in the following table.
 | Core | 193.536 x 119.340 um |
 | die_area_um2 | 24,466.9 |
 
-The targets of the hand-off sheet against the measured figures are given in
-the following table. Every timing and power figure rests on the typical-only
-SRAM views and is an estimate. Figures named r13 come from the sign-off run
-and the project's checks on the final database of run r13, made by the ECO
-stage of commit 293ec84 on r13's routed database
-([runs/r13_clock_grt.rst](runs/r13_clock_grt.rst)).
+The targets of the hand-off sheet against the figures of release 1.0 (run
+r14, commit ee61c33) are given in the following table. Every timing and
+power figure rests on the typical-only SRAM views and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, aged SS with OCV | WNS >= 0 | +5.0 ps (func); met in shift and at TT and FF | r13 |
-| Hold, SS and FF | >= 0 | met in func and shift at SS, TT and FF (worst +9.0 ps at FF); key_ack output hold met | r13 |
-| Port-register skew | 5% of the period (62.5 ps) | 50.1 ps at SS, 39.9 at TT, 34.8 at FF, all 5,851 registers | r13 |
-| Transition, data / clock | 120 / 70 ps | 1 pin over at SS, u_override/_2009_/A 126.1 ps; met at TT and FF; clock pin slew met at every corner (41.0 ps at TT) | r13 |
-| SLVT share | <= 35% of cells | 2.4% (1,271 of 53,361 standard cells) | r13 |
-| Clock-trunk wire below M5 | pin access only | 230.14 um and 311 vias beyond pin access on 92 of 603 trunk nets | r13 |
-| Static IR drop | 2% per rail | worst rail 0.96% (6.70 mV) | r13 |
-| Placed cells | about 48,000 | 46,060 at placement (r11, whose placement r13 keeps); 53,361 standard cells in the final database with the tree, hold and repair buffers | r13 |
+| Setup, aged SS with OCV | WNS >= 0 | -1.1 ps (func, 1 endpoint), open; met in shift and at TT and FF | r14 |
+| Hold, SS and FF | >= 0 | met in func and shift at SS, TT and FF (worst +9.0 ps at FF) | r14 |
+| Port-register skew | 5% of the period (62.5 ps) | 48.8 ps at SS, 37.9 at TT, 33.1 at FF, all 5,851 registers | r14 |
+| Transition, data / clock | 120 / 70 ps | met at every corner (worst data pin 106.2 ps at SS, clock pin 42.9 ps at TT) | r14 |
+| SLVT share | <= 35% of cells | 2.4% (1,262 of 53,374 standard cells) | r14 |
+| Clock-trunk wire below M5 | pin access only | 180.74 um and 280 vias beyond pin access on 94 of 608 trunk nets, open | r14 |
+| Static IR drop | 2% per rail | worst rail 0.96% (VSS, 6.70 mV) | r14 |
+| Placed cells | about 48,000 | 46,060 at placement; 53,374 standard cells in the final database with the tree, hold and repair buffers | r14 |
+| Power, bench workload at TT | | 66.25 mW, of which 55.20 mW in the macros | r14 |
 | Prediction slots lost | <= 0 | -237 (3,000 cycles, 2,453 predictions, 392 rewrites) | bench workload |
 | Update intake shortfall | <= 1 | 0 (1,500 updates in 3,000 cycles) | bench workload |
 | Override latency | <= 4 cycles | 3 edges, asserted in every bench run | bench |
@@ -121,11 +125,9 @@ of its settings changes, not their dates, so a new checkout over a kept
 `build/` reruns only what changed. `make ci` took 10 minutes from a clean clone on eight threads (beside
 a detailed route of eight more), with the function checks beside the flow
 and the checks on the placed database side by side; one after the other they
-took 28 to 29 minutes. In r11 on eight threads synthesis to placement took 8 minutes,
-the clock tree 7, global routing with its repairs 8, detailed routing 58 and
-the ECO stage with its full route 68 (beside a second ECO stage on eight
-more threads); the final report, GDS and views took 5 minutes, and the
-whole sign-off run 9 minutes on twelve cores.
+took 28 to 29 minutes. `make signoff` of release 1.0 (r14) took four
+hours on eight threads beside a second flow run, most of it in the detailed
+route (101 minutes) and the ECO stage with its full route (88 minutes).
 
 ## Open items
 
