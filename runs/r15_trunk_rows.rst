@@ -91,13 +91,29 @@ against 179.67 um on 86 nets for r14's routed database. The five worst nets
 are the five with global-route guides on M4 (12.3, 11.1, 8.2, 5.5 and
 4.6 um).
 
+The ECO stage's first reading of the extracted routed wires, before its
+edits, is given in the following table.
+
+=================================  ===========  ===========
+Figure (routed, before the ECO)    r14          r15
+=================================  ===========  ===========
+Setup WNS, SS (ps)                 -10.8        -10.3
+Hold WNS, FF (ps)                  -0.0         +3.7
+Slew violations                    92           120
+Mean clk arrival, SS (ps)          334.6        342.9
+Registers over 55 ps from mean     0            0
+=================================  ===========  ===========
+
+The wider spread that the global-route estimate showed is not on the routed
+wires.
+
 Not run or not checked
 ======================
 
 - The ECO stage, final report, views and sign-off of r15 were not run to
-  the end, so the change is not in release 1.0, and its setup, hold and
-  skew after the route are not known.
+  the end, so the change is not in release 1.0, and its figures after the
+  ECO are not known.
 - The incremental routes after the clock edits still give a few trunk nets
   M4 guides, and 170 trunk cells stay in the strap rows.
-- The register spread at global route grew by 18 ps at its late end; the
-  gate moves and late branches of the ECO were not seen on it.
+- The register spread at global route grew by 18 ps at its late end, on
+  the estimate.
