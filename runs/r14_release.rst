@@ -58,14 +58,21 @@ extraction of the new wires::
     eco.tcl: 254 cells new, moved or resized, 595 nets to route again in the global route
     eco.tcl: setup 14.9 ps, hold 3.7 ps, 0 slew and 0 capacitance violations
 
-The sign-off's extraction of the same final database read -1.1 ps, 16 ps
-below the stage's own figure (r13: +9.0 against +5.0 ps). The one failing
-endpoint is a redirect path into the fetch loop's next-address register,
-the tightest budget of the block (685 ps). The stage's margin does not
-cover the difference between its extraction and the sign-off's, and no
-stage after it repairs on the sign-off's parasitics. This is the route's
-spread that the closure plan names; the fix belongs in the ECO stage and is
-not in this release.
+The sign-off read -1.1 ps on the same final database, 16 ps below the
+stage's own figure (r13: +9.0 against +5.0 ps). The sign-off's SS
+parasitics equal the flow's final SPEF net for net (capacitance and
+resistance of the 52,926 nets whose names match in both files), so the
+difference lies in how the two sessions time, not in the extraction. The
+one failing endpoint is a redirect input path into the fetch loop's
+next-address register, the tightest budget of the block (685 ps), whose
+input delay counts from a reference register chosen near the mean clock
+arrival. Each session picks that register itself, and they differ: for
+``redir_tid`` the flow's final SDC names ``u_btb/tag_q[10]``, the sign-off's
+SS session ``u_base/g_choice[22].row_q[2]`` and its FF session
+``u_base/g_choice[34].row_q[5]``. The ECO session loads both corners and the
+sign-off one corner at a time. How much of the 16 ps the choice accounts for
+was not measured. The fix belongs in the ECO stage and is not in this
+release.
 
 The trunk wire below M5 is 180.74 um on 94 nets (179.67 um on 86 nets
 before the ECO). The global route's M4 guides account for the worst nets

@@ -29,7 +29,7 @@ stay open in [signoff/pending](signoff/pending):
 
 - setup in the functional mode at SS, -1.1 ps on one of 19,087 endpoints
   (`redir_tid` to `u_fetch_loop/pred_next_va[27]`), where the ECO stage read
-  +14.9 ps on its own extraction;
+  +14.9 ps on the same parasitics;
 - the project's clock-wire-by-layer check, 180.74 um of clock-trunk wire
   below M5 beyond pin access on 94 of 608 trunk nets.
 
