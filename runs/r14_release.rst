@@ -69,10 +69,14 @@ input delay counts from a reference register chosen near the mean clock
 arrival. Each session picks that register itself, and they differ: for
 ``redir_tid`` the flow's final SDC names ``u_btb/tag_q[10]``, the sign-off's
 SS session ``u_base/g_choice[22].row_q[2]`` and its FF session
-``u_base/g_choice[34].row_q[5]``. The ECO session loads both corners and the
-sign-off one corner at a time. How much of the 16 ps the choice accounts for
-was not measured. The fix belongs in the ECO stage and is not in this
-release.
+``u_base/g_choice[34].row_q[5]``. The sign-off's SS session puts the mean
+clock arrival of ``u_btb/tag_q[10]`` at 320.2 ps and that of its own
+reference at 333.8 ps, the mean of all registers. The flow's sessions, which
+load both corners and time the wires as they stand at that point, therefore
+launch the redirect inputs about 14 ps earlier than the sign-off does, which
+is most of the 16 ps. The fix belongs in the flow's repairs, which should
+budget the inputs against the reference that the sign-off will take, and is
+not in this release.
 
 The trunk wire below M5 is 180.74 um on 94 nets (179.67 um on 86 nets
 before the ECO). The global route's M4 guides account for the worst nets
