@@ -71,12 +71,15 @@ arrival. Each session picks that register itself, and they differ: for
 SS session ``u_base/g_choice[22].row_q[2]`` and its FF session
 ``u_base/g_choice[34].row_q[5]``. The sign-off's SS session puts the mean
 clock arrival of ``u_btb/tag_q[10]`` at 320.2 ps and that of its own
-reference at 333.8 ps, the mean of all registers. The flow's sessions, which
-load both corners and time the wires as they stand at that point, therefore
-launch the redirect inputs about 14 ps earlier than the sign-off does, which
-is most of the 16 ps. The fix belongs in the flow's repairs, which should
-budget the inputs against the reference that the sign-off will take, and is
-not in this release.
+reference at 333.8 ps, the mean of all registers. The flow chose
+``u_btb/tag_q[10]`` when it read the constraints at the tree stage, on
+placement estimates with both corners loaded, and every later stage reads
+the SDC that the flow wrote, with that register fixed (4_cts.sdc to
+6_final.sdc). The sign-off chooses again on the final wires, one corner at
+a time. The flow's repairs therefore launched the redirect inputs about
+14 ps earlier than the sign-off does, which is most of the 16 ps. The fix
+belongs in the flow, which should choose the reference again on the
+routed wires before its repairs, and is not in this release.
 
 The trunk wire below M5 is 180.74 um on 94 nets (179.67 um on 86 nets
 before the ECO). The global route's M4 guides account for the worst nets
