@@ -908,6 +908,14 @@ only the touched signal nets, with the other nets' wires kept and their
 guides cleared, stalled at 2,439 markers in run r10, since the router cannot
 reroute a net that has no guide.
 
+The port budgets count from the register nearest the mean clock arrival
+(Section 13), and each session that reads the constraints chooses it on the
+wires it has. The written SDCs keep the register chosen at the tree stage,
+which in run r14 lay 13.6 ps before the sign-off's mean, so the ECO stage
+reads the constraints again on the extracted routed wires before it
+repairs. On r14's routed database the redirect inputs then read -16.4 ps
+against -0.7 ps with the old register.
+
 The stage's repairs time the nets they do not change on the extracted wires
 and estimate each net they change from its placement. Slews are repaired with
 a margin of 15%: over the data pins at 90 ps and more, r11's slews after the

@@ -2,7 +2,7 @@
 # eco.tcl  Last setup, hold and slew repairs on the routed database
 #------------------------------------------------------------------------------
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_input.odb 5_1_grt.sdc
+load_design 5_4_eco_input.odb 3_place.sdc
 # load_design sets no dont-use list, and each ORFS stage script sets its own.
 # Without it, r10's ECO repairs put 55 HB1xp67 and 126 HB4xp67 cells into
 # the design, which the flow bars; one HB1xp67 wire buffer drove 13.7 fF at
@@ -48,6 +48,16 @@ proc misses {setup_margin hold_margin} {
 # Verdict
 #------------------------------------------------------------------------------
 read_spef $results/5_4_eco_before.spef
+
+# Port budgets count from the register nearest the mean clock arrival. The
+# written SDCs keep the one chosen at the tree stage on placement estimates
+# (u_btb/tag_q[10] in r14, which the sign-off put 13.6 ps before the mean),
+# so the design is loaded with the SDC from before the tree and the
+# constraints are read again here, on the routed wires. On r14's routed
+# database the redirect inputs then read -16.4 ps against -0.7 ps.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
 report_corner_timing "routed, before the ECO" $reports/5_4_eco_before.rpt
 if {![misses 0.0 0.0]} {
   puts "eco.tcl: nothing to repair, the routed database passes with its net names alone changed"
