@@ -43,7 +43,11 @@ Commits after the release are not part of it. Commit 2910a13 moves the
 clock-trunk cells out of the gcell rows under the M6 strap pairs before the
 global route, and run r15 ([runs/r15_trunk_rows.rst](runs/r15_trunk_rows.rst))
 halved the trunk wire below M5 after the detailed route (91.48 um against
-179.67 um for r14); its ECO stage and sign-off have not run.
+179.67 um for r14); its ECO stage and sign-off have not run. Commit 43ae971
+makes the ECO stage choose the register that the input budgets count from
+on the routed wires, as the sign-off does, rather than keep the one chosen
+at the tree stage, which put r14's redirect inputs about 14 ps out; it has
+not run in full either.
 
 The outline was fixed at RTL freeze and is given in the following table.
 
