@@ -26,6 +26,7 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 # trunk wire below M5 beyond pin access lay within 0.15 um of a strap pair.
 # Each strap, widened by 0.08 um on each side, keeps one track in eight.
 set strap_margin 0.08
+set ::trunk_strap_margin $strap_margin
 set m6 [[ord::get_db_tech] findLayer M6]
 set dbu [$block getDbUnitsPerMicron]
 set strap_regions 0

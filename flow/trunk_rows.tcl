@@ -10,12 +10,17 @@
 # (run r13: 111.7 um of M4 guides on 8 trunk nets, 17 trunk nets stripped
 # of their rule, and the detailed router drew the trunk on M4 there). Each
 # cell on a trunk net whose trunk pins lie in such a row is moved to the
-# nearest row outside it, at the same x, and the placement is legalised.
-# The legaliser puts some back where the rows outside are full; those are
-# moved again, three rounds at most, and the ones left are listed. On r13's
-# tree database 393 of the trunk cells had pins in the bands and 170 were
-# left; the global route then gave no trunk net a guide below M5 and took
-# no net's rule off. The ECO leaves cells where they are (eco.tcl sets
+# nearest row outside it, at the same x, onto sites inside a row that no
+# fixed cell and no cell moved before it takes, and is held (FIRM) while
+# the placement is legalised around it, so that the legaliser moves the
+# other cells out of its way and not it back into the band. Cells that the
+# legaliser pushes into a band are moved in the next round, six rounds at
+# most, and the ones left are listed; the moved cells are then released
+# (PLACED). On the tree database of run r16 the first round moved all 393
+# cells with pins in the bands, the next three 56, 12 and 1 that the
+# legaliser had pushed in, and none was left, with at most 3.7 um of
+# displacement. Without the hold (commit 2910a13, run r15) the legaliser put
+# 170 of them back. The ECO leaves cells where they are (eco.tcl sets
 # ::trunk_cells_stay).
 
 # Rows of gcells, in dbu, that an M6 strap pair widened by margin touches
@@ -101,40 +106,122 @@ proc trunk_cells_in_bands {block ndr bands} {
 proc trunk_cells_off_strap_rows {block margin_um} {
   set ndr [$block findNonDefaultRule clock_trunk]
   set bands [strap_gcell_bands $block $margin_um]
-  array set row_orient {}
-  set height 0
-  foreach row [$block getRows] {
-    lassign [$row getOrigin] x y
-    set row_orient($y) [$row getOrient]
-    set height [[$row getSite] getHeight]
-  }
-  for {set round 1} {$round <= 3} {incr round} {
-    set left [move_trunk_cells $block $ndr $bands row_orient $height $round]
-    if {$left == 0} {
+  set rows [row_spans $block]
+  set taken [fixed_boxes $block $rows]
+  set held {}
+  set left 0
+  for {set round 1} {$round <= 6} {incr round} {
+    set cells [trunk_cells_in_bands $block $ndr $bands]
+    if {[llength $cells] == 0} {
       break
     }
+    lassign [move_trunk_cells $ndr $bands $rows taken $cells] moved shift
+    puts [format "trunk_rows.tcl: round %d, %d M6 strap bands, %d trunk cells with pins in them, %d moved by %.2f rows on average" \
+      $round [llength $bands] [llength $cells] [llength $moved] [expr {[llength $moved] ? double($shift) / [llength $moved] : 0}]]
+    foreach inst $moved {
+      $inst setPlacementStatus FIRM
+    }
+    set held [concat $held $moved]
+    detailed_placement
   }
-  return $left
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set left [trunk_cells_in_bands $block $ndr $bands]
+  puts "trunk_rows.tcl: [llength $held] trunk cells moved in all, [llength $left] left with pins in the strap bands"
+  foreach inst $left {
+    puts "trunk_rows.tcl: left in a strap band: [$inst getName] ([[$inst getMaster] getName])"
+  }
+  return [llength $left]
 }
 
-proc move_trunk_cells {block ndr bands row_orient_name height round} {
-  upvar $row_orient_name row_orient
-  set cells [trunk_cells_in_bands $block $ndr $bands]
-  set moved 0
+# Row height, orientation and the x spans of the rows at each y
+proc row_spans {block} {
+  set rows [dict create]
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    set box [$row getBBox]
+    dict set rows orient $y [$row getOrient]
+    dict lappend rows span,$y [list [$box xMin] [$box xMax]]
+    dict set rows height [[$row getSite] getHeight]
+    if {![dict exists $rows base] || $y < [dict get $rows base]} {
+      dict set rows base $y
+    }
+  }
+  return $rows
+}
+
+proc in_row {rows x width y} {
+  if {![dict exists $rows span,$y]} {
+    return 0
+  }
+  foreach span [dict get $rows span,$y] {
+    if {$x >= [lindex $span 0] && $x + $width <= [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Boxes of the fixed cells (taps, macros), listed under each row y they touch
+proc fixed_boxes {block rows} {
+  set height [dict get $rows height]
+  set base [dict get $rows base]
+  set boxes [dict create]
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set first [expr {$base + (([$box yMin] - $base) / $height) * $height}]
+    for {set y $first} {$y < [$box yMax]} {incr y $height} {
+      dict lappend boxes $y $rect
+    }
+  }
+  return $boxes
+}
+
+proc overlaps_any {rect boxes y} {
+  if {![dict exists $boxes $y]} {
+    return 0
+  }
+  lassign $rect a b c d
+  foreach box [dict get $boxes $y] {
+    lassign $box e f g h
+    if {$a < $g && $e < $c && $b < $h && $f < $d} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Each cell to the nearest row, up to six away, where its trunk pins leave
+# the bands and its sites are free of fixed and already moved cells
+proc move_trunk_cells {ndr bands rows taken_name cells} {
+  upvar $taken_name taken
+  set height [dict get $rows height]
+  set moved {}
   set shift 0
   foreach inst $cells {
     lassign [$inst getLocation] x y
     set orient [$inst getOrient]
+    set width [[$inst getMaster] getWidth]
     set best ""
     foreach k {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
       set ny [expr {$y + $k * $height}]
-      if {![info exists row_orient($ny)]} {
+      if {![in_row $rows $x $width $ny]} {
         continue
       }
-      $inst setOrient $row_orient($ny)
+      set rect [list $x $ny [expr {$x + $width}] [expr {$ny + $height}]]
+      if {[overlaps_any $rect $taken $ny]} {
+        continue
+      }
+      $inst setOrient [dict get $rows orient $ny]
       $inst setLocation $x $ny
       if {[trunk_pins_in_band $inst $ndr $bands] == 0} {
         set best $k
+        dict lappend taken $ny $rect
         break
       }
     }
@@ -143,16 +230,8 @@ proc move_trunk_cells {block ndr bands row_orient_name height round} {
       $inst setLocation $x $y
       continue
     }
-    incr moved
+    lappend moved $inst
     set shift [expr {$shift + abs($best)}]
   }
-  puts [format "trunk_rows.tcl: round %d, %d M6 strap bands, %d trunk cells with pins in them, %d moved by %.2f rows on average" \
-    $round [llength $bands] [llength $cells] $moved [expr {$moved ? double($shift) / $moved : 0}]]
-  detailed_placement
-  set left [trunk_cells_in_bands $block $ndr $bands]
-  puts "trunk_rows.tcl: round $round, after legalisation [llength $left] trunk cells with pins in the strap bands"
-  foreach inst $left {
-    puts "trunk_rows.tcl: round $round, left in a strap band: [$inst getName] ([[$inst getMaster] getName])"
-  }
-  return [llength $left]
+  return [list $moved $shift]
 }
