@@ -886,10 +886,17 @@ nets of two history word clocks, 38.8 and 25.7 um) and took the rule off 17
 trunk nets to remove overflow, and the detailed router drew those runs on
 M4. Before the global route, each cell on a trunk net with a trunk pin in
 those rows is therefore moved to the nearest row outside them at the same x,
-and the placement is legalised, three rounds at most (flow/trunk_rows.tcl).
-On r13's tree database 393 cells had pins there and 170 stayed, put back by
-the legaliser where the rows outside were full; the global route then gave
-no trunk net a guide below M5 and kept every net's rule. Without the
+onto sites that no fixed cell and no cell moved before it takes, and is
+held (FIRM) while the placement is legalised, so that its neighbours give
+way; cells that the legaliser pushes into those rows are moved in the next
+round, six rounds at most, and the moved cells are then released
+(flow/trunk_rows.tcl). The same runs again inside the last incremental
+route of the stage, after the clock edits and repairs. In r17 the first
+pass moved 462 cells in four rounds and left none, and the second moved 2;
+without the hold (r15, r16) the legaliser put 170 of 393 back. The global
+route still gives a few trunk nets M4 guides where their horizontal runs
+fall in those rows (r17: 66.7 um on 2 nets), and the detailed route draws
+them on M4; the ECO's full reroute took r17's back to M5 to M7. Without the
 kept-back capacity the global route gives no trunk guide below M5 either,
 but the detailed router then finds the rows full and draws the runs on M4,
 as in r11. The ECO stage moves no cell for this.

@@ -37,6 +37,8 @@ r13k    293ec84      192       ECO stage            +13.7      0          +3.4 p
 r13     293ec84      192       GDS, sign-off run    +5.0       0          met       0           0      6,939.5
 r14     ee61c33      192       GDS, sign-off run    -1.1       -0.001     met       0           0      6,940.7
 r15     1121e9d      192       detailed route       -0.3       -0.0003    met       0           0      n/a
+r16     d1a304f      192       GDS, sign-off run    +6.1       0          met       0           0      7,049.4
+r17     d0a4e91      192       GDS, sign-off run    +13.7      0          -6.9 ps   0           0      6,961.1
 ======  ===========  ========  ===================  =========  =========  ========  ==========  =====  ===========
 
 r03 ran on an RTL that was not committed (see its record). r05 and r06 are
@@ -80,6 +82,10 @@ a clean clone to the detailed route (its timing figures at global route,
 its DRC figure the router's final count); its ECO stage was stopped before it
 ended (see their records). The pictures of r14's final database are
 runs/r14_final.png and runs/r14_clock.png.
+r16 is ``make signoff`` on a clean clone of commit d1a304f and r17 on a
+clean clone of commit d0a4e91, run side by side on eight threads each,
+their figures the sign-off command's (see their records). The pictures of
+r17's final database are runs/r17_final.png and runs/r17_clock.png.
 r09, the ECO
 stage of commit a2d925d on r08's database, ran on a build machine that was
 replaced before it ended; nothing of it was kept. "ep." counts
