@@ -86,6 +86,21 @@ hold was met by +10.6 ps. This is the spread of the ECO's full reroute
 the extracted wires that keeps the wires of the nets it does not touch, is
 not yet written.
 
+A probe of such a round ran on r17's ECO database (5_4_eco.odb with its own
+extraction, six threads, a script outside the repository): it read -6.9 ps
+at SS and -11.4 ps at FF as the stage did, repair_timing inserted 34 hold
+buffers (55 endpoints under the 5 ps margin), and the estimate then read
+both corners met, with 68 nets to route again. The detailed route with the
+other wires kept stopped each time with::
+
+    [ERROR DRT-1231] Pin u_fetch_loop/g_thread\[0\].fetch_ok_q$_SDFF_PP0_/SE does not have access point
+
+four times: as written; with the wires of every net on a cell within 2 um
+of a new cell removed too; with the new cells also padded by one site; and
+with the wires also removed round every cell on a touched net (the last one
+40% into the first pass). No new cell lies within 3 um of that register. The round is
+therefore not in the flow; the pin's access needs its own diagnosis first.
+
 Clock trunk below M5
 ====================
 
