@@ -70,6 +70,8 @@ grt_VARS        = ROUTE_LAYER_ADJUSTMENTS ROUTE_SLEW_MARGIN SETUP_SLACK_MARGIN H
 route_VARS      = DETAILED_ROUTE_END_ITERATION
 eco_VARS        = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_KEEP_CLOCK_WIRES \
                   HOLD_BUFFER_PERCENT HOLD_MAX_ITERATIONS
+eco_hold_VARS   = ECO_HOLD_MARGIN ECO_HOLD_SETUP_MARGIN HOLD_BUFFER_PERCENT HOLD_MAX_ITERATIONS \
+                  DETAILED_ROUTE_END_ITERATION
 
 .PHONY: FORCE
 FORCE:
@@ -93,6 +95,7 @@ resize_SRC      = flow/supplies.tcl
 cts_SRC         = $(CTS_SCRIPTS) flow/cts_resume.tcl $(SDC)
 grt_SRC         = $(GRT_SCRIPTS)
 eco_SRC         = $(ECO_SCRIPTS)
+eco_hold_SRC    = $(ECO_HOLD_SCRIPTS)
 views_SRC       = flow/views.tcl constraints/bpu_func.sdc constraints/bpu_shift.sdc
 
 $(STAMPS)/%.src: FORCE
@@ -337,7 +340,31 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.src $(STAMPS)/
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	test -s $@
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb
+# Last hold round of the stage, on the ECO's routed wires with the wires of
+# untouched nets kept (flow/eco_hold.tcl). Its detailed route runs again
+# when it stops with DRT-1231 on a pin, with that pin listed for the next
+# session (flow/eco_hold_route.tcl); any other stop fails the stage.
+ECO_HOLD_SCRIPTS := flow/eco_hold.tcl flow/eco_hold_route.tcl flow/timing_report.tcl flow/hold_buffers.tcl \
+                   flow/eco_common.tcl flow/route_prepare.tcl flow/clock_nets.tcl
+ECO_HOLD_LOG    := $(WORK)/logs/asap7/bpu/base/5_4_eco_hold_route
+
+$(RESULTS)/5_4_eco_hold.odb: $(RESULTS)/5_4_eco.odb $(STAMPS)/eco_hold.src $(STAMPS)/eco_hold.vars
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco_hold
+	rm -f $(RESULTS)/5_4_eco_hold_pins.txt $@
+	for attempt in 1 2 3 4 5 6 7 8; do \
+	  if $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_hold_route.tcl) \
+	       RUN_LOG_NAME_STEM=5_4_eco_hold_route_$$attempt; then \
+	    break; \
+	  fi; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' \
+	         $(ECO_HOLD_LOG)_$$attempt.log); \
+	  if [ -z "$$pin" ]; then exit 1; fi; \
+	  echo "hold round: DRT-1231 on $$pin in route attempt $$attempt, routed again"; \
+	  printf "%s\n" "$$pin" >> $(RESULTS)/5_4_eco_hold_pins.txt; \
+	done
+	test -s $@
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco_hold.odb
 	cp $< $@
 	$(ORFS) do-5_route.sdc
 	$(call cell_count,5_route)
@@ -448,8 +475,7 @@ redo-route:
 redo-eco:
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
-	$(ORFS) do-5_route.sdc
+	$(MAKE) --no-print-directory $(RESULTS)/5_route.odb
 redo-final:
 	$(ORFS) SKIP_REPORT_METRICS=0 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 redo-gds:

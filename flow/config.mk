@@ -148,6 +148,12 @@ export ROUTE_SLEW_MARGIN       = 25
 export ECO_SETUP_MARGIN        = 20
 export ECO_HOLD_MARGIN         = 5
 
+# Setup margin of the last hold round (eco_hold.tcl), which works on the
+# ECO's extracted wires and routes again only the nets that it changes, so
+# the route's spread does not apply to the rest: its hold buffers may spend
+# setup slack down to 5 ps on the estimates of the changed nets.
+export ECO_HOLD_SETUP_MARGIN   = 5
+
 # Slew margin of the ECO's repair, from the spread of the slews between the
 # first route and the ECO's full reroute (eco.tcl)
 export ECO_SLEW_MARGIN         = 15
