@@ -33,6 +33,13 @@ STAMPS          := $(BUILD)/stamps
 
 include flow/config.mk
 
+# SCAN_EN_FREE frees scan_en in the functional SDC for the flow's own repairs.
+# ORFS reads it from config.mk itself, so it is kept out of every other
+# recipe's environment. Exported, it reached the sign-off run, which then
+# timed the functional mode with scan_en free and the flow's multicycles on
+# the scan pins (run r17 and before).
+unexport SCAN_EN_FREE
+
 # The platform's DONT_USE_CELLS overwrites any value but the command line's
 DONT_USE        := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
