@@ -939,6 +939,22 @@ converge beside the clock nets in run r12 (runs/r12_trim.rst) and is
 removed; its clock edits are those of the global-route stage and the ECO
 above.
 
+The ECO stage ends with a last round on its own routed wires, which takes
+back the spread of the full reroute. It reads the parasitics extracted after
+that route and repairs, where they show a miss, the slew and capacitance
+limits (with no margin, on the wires as drawn), setup and then hold to the
+5 ps margin. Nets that the round does not change keep their extracted values
+and their wires, and only the changed nets are routed again, from new
+global-route guides, while every net keeps its guides. With the other wires
+in place the detailed router can stop with DRT-1231 on a pin that has no
+access point. The make rule then lists the pin and routes again with that
+pin's net removed as well, and a pin listed twice also frees the nets of the
+cells within 2 um, up to eight sessions. On r17's ECO database (run r18) the
+round read hold -6.9 ps at SS and -11.4 ps at FF, added 34 hold buffers,
+stopped once on the SE pin of ``u_fetch_loop/g_thread[0].fetch_ok_q``, routed
+clean at the second session in 20 minutes and met hold at both corners on
+its own extraction (runs/r18_hold_round.rst).
+
 12.2 Scan
 ---------
 

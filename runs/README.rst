@@ -39,6 +39,7 @@ r14     ee61c33      192       GDS, sign-off run    -1.1       -0.001     met   
 r15     1121e9d      192       detailed route       -0.3       -0.0003    met       0           0      n/a
 r16     d1a304f      192       GDS, sign-off run    +6.1       0          met       0           0      7,049.4
 r17     d0a4e91      192       GDS, sign-off run    +13.7      0          -6.9 ps   0           0      6,961.1
+r18     38e03db      192       ECO hold round       met        0          met       n/a         0      n/a
 ======  ===========  ========  ===================  =========  =========  ========  ==========  =====  ===========
 
 r03 ran on an RTL that was not committed (see its record). r05 and r06 are
@@ -86,6 +87,10 @@ r16 is ``make signoff`` on a clean clone of commit d1a304f and r17 on a
 clean clone of commit d0a4e91, run side by side on eight threads each,
 their figures the sign-off command's (see their records). The pictures of
 r17's final database are runs/r17_final.png and runs/r17_clock.png.
+r18 is the last hold round of the ECO stage (commit 38e03db, without that
+commit's slew and setup steps, which do not act there) on r17's routed ECO
+database, its figures the round's own report on its extraction (see its
+record).
 r09, the ECO
 stage of commit a2d925d on r08's database, ran on a build machine that was
 replaced before it ended; nothing of it was kept. "ep." counts
