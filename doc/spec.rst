@@ -1000,7 +1000,10 @@ mode at 100 MHz, eight core periods, where the shift SDC times it, and
 ``scan_en`` itself changes only in test. In the flow alone, the functional SDC
 therefore moves the setup check of every scan input and scan enable (flops and
 clock gates) to the eighth edge and keeps its hold check on the launch edge. Sign-off holds
-``scan_en`` low in the functional mode and never applies this exception.
+``scan_en`` low in the functional mode and never applies this exception. The
+Makefile keeps ``SCAN_EN_FREE`` out of the sign-off run's environment; up to
+run r17 it was exported there, and those sign-off runs timed the functional
+mode with ``scan_en`` free (runs/r19_hold_round.rst).
 
 In shift mode one test clock reaches both ends of the key crossing, through
 the ``key_clk`` tree and the ``clk`` tree, which are balanced each on its own

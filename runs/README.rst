@@ -40,6 +40,7 @@ r15     1121e9d      192       detailed route       -0.3       -0.0003    met   
 r16     d1a304f      192       GDS, sign-off run    +6.1       0          met       0           0      7,049.4
 r17     d0a4e91      192       GDS, sign-off run    +13.7      0          -6.9 ps   0           0      6,961.1
 r18     38e03db      192       ECO hold round       met        0          met       n/a         0      n/a
+r19     38e03db      192       GDS, sign-off run    +13.7      0          met       0           0      6,963.6
 ======  ===========  ========  ===================  =========  =========  ========  ==========  =====  ===========
 
 r03 ran on an RTL that was not committed (see its record). r05 and r06 are
@@ -91,6 +92,10 @@ r18 is the last hold round of the ECO stage (commit 38e03db, without that
 commit's slew and setup steps, which do not act there) on r17's routed ECO
 database, its figures the round's own report on its extraction (see its
 record).
+r19 is ``make signoff`` on a clean clone of commit 38e03db, its sign-off step
+run again at commit 6a36364 on the same build, its figures the sign-off
+command's (see its record). The pictures of r19's final database are
+runs/r19_final.png and runs/r19_clock.png.
 r09, the ECO
 stage of commit a2d925d on r08's database, ran on a build machine that was
 replaced before it ended; nothing of it was kept. "ep." counts
