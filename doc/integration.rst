@@ -11,18 +11,24 @@ Conness-BPU integration
 =========
 
 The Conness-BPU is delivered as one hard block, ``bpu``, which is placed once
-in each core of the chip. It is a flat level with ten SRAM macros and 53,374
-standard cells in the final database of run r14, release 1.0 (commit
-ee61c33). It runs on two asynchronous
-clocks (``clk`` at 800 MHz and ``key_clk`` at 500 MHz) and has one supply pair
-(VDD and VSS). Its function, ports and ordering rules are given in the
-Conness-BPU specification and the Conness-BPU interface.
+in each core of the chip. It is a flat level with ten SRAM macros and 53,653
+standard cells in the final database of run r19 (commit 38e03db). It runs on
+two asynchronous clocks (``clk`` at 800 MHz and ``key_clk`` at 500 MHz) and
+has one supply pair (VDD and VSS). Its function, ports and ordering rules are
+given in the Conness-BPU specification and the Conness-BPU interface.
 
-The block is not signed off. The figures below come from run r14, the
-``make signoff`` of release 1.0 (runs/r14_release.rst), which misses setup
-by 1.1 ps on one redirect path and leaves clock-trunk wire below M5
-(Section 9.2). Every timing and power figure rests on the typical-only SRAM
-views and is an estimate.
+The figures below come from run r19, the ``make signoff`` of a clean clone of
+commit 38e03db, whose sign-off step was run a second time on the same build at
+commit 6a36364 (run record *r19 Clean make signoff of 38e03db: last hold round
+on the routed wires*). Both sign-off steps gave the same figures. The first
+failed only on a stale entry of the list of pending items, and the second
+ended with SIGNOFF PASS. The block is therefore signed off by the sign-off
+command. Setup, hold, the port-register skew and the transition limits are
+met in both modes at every corner. The project's own check of clock wire by
+layer fails in the same run, because the clock trunk still has wire below M5
+beyond pin access, and that hand-off target stays open (Section 9.2). Every
+timing and power figure rests on the typical-only SRAM views and is an
+estimate.
 
 2. Floorplan
 ============
@@ -55,7 +61,7 @@ The 506 signal pins are grouped by the neighbour that they face. Each pin is
 a 0.024 x 0.084 um rectangle at the die edge, on M5 on the north and south
 edges and on M4 on the east and west edges. The pins by edge are given in the
 following table, with positions from the die's lower-left corner in the
-abstract of run r14.
+abstract of run r19.
 
 =====  =============================  ===============================  ====  =====  ================================
 Edge   Neighbour                      Ports                            Pins  Layer  Span (um)
@@ -140,22 +146,30 @@ neighbour's registers is taken out of these budgets.
 -----------
 
 The worst slack of each interface in the functional mode of the sign-off of
-run r14 is given in the following table, setup at SS and hold at FF. The
-redirect inputs miss their budget by 1.1 ps on one path, and every other
-port meets its budget.
+run r19 is given in the following table, setup at SS and hold as the worst of
+SS and FF. In run r19 the FF figure is the worse one on every row. That
+sign-off held ``scan_en`` at 0 by case analysis, as the written constraints do
+(Section 9.2), so no path from ``scan_en`` was timed in the functional mode
+and its row carries no figure. The scan inputs and scan outputs are timed as
+ordinary ports of ``clk``. Every port meets its setup and hold budgets, and
+the redirect inputs meet setup by the smallest margin.
 
-==================================  ==========  =========  ==================================================
+==================================  ==========  =========  ======================================================
 Ports                               Setup (ps)  Hold (ps)  Worst setup path
-==================================  ==========  =========  ==================================================
-``redir_*``                         -1.1        +22.4      ``redir_tid`` to ``u_fetch_loop/pred_next_va[27]``
-``pred_ready``                      +22.8       +25.6      ``pred_ready`` to the enable of a skid entry gate
-``upd_valid``, ``upd_data``         +155.8      +27.9      ``upd_valid`` to the packet clock gate
-``fetch_*``, ``pred_*``, ``ovr_*``  +190.4      +31.8      ``rst_core`` to ``fetch_valid``
-``upd_ready``                       +193.8      +107.8     ``rst_core`` to ``upd_ready``
-``rst_n``                           +247.8      +42.1      ``rst_n`` to ``rst_core``
-``key_*`` inputs                    +648.3      +15.1      ``key_req`` to the key data clock gate
-``key_ack``                         +622.6      +123.0     the acknowledge synchronizer to ``key_ack``
-==================================  ==========  =========  ==================================================
+==================================  ==========  =========  ======================================================
+``redir_*``                         +13.7       +18.1      ``redir_tid`` to ``u_btb/u_way_b0w0/u_ram/addr_in[1]``
+``pred_ready``                      +25.0       +28.3      ``pred_ready`` to ``u_fetch_loop/pred_next_va[3]``
+``upd_valid``, ``upd_data``         +134.7      +28.9      ``upd_valid`` to the packet clock gate
+``fetch_*``, ``pred_*``, ``ovr_*``  +186.6      +30.7      ``rst_core`` to ``ovr_valid``
+``upd_ready``                       +182.0      +110.8     ``rst_core`` to ``upd_ready``
+``rst_n``                           +250.6      +37.0      ``rst_n`` to ``rst_core``
+``scan_en``                         not timed   not timed  none, held at 0 by case analysis
+``scan_in``                         +181.5      +28.1      ``scan_in[7]`` to the scan input of
+                                                           ``u_key_port/key_tid_q``
+``scan_out``                        +382.3      +55.3      a ``u_tagged`` flag register to ``scan_out[0]``
+``key_*`` inputs                    +632.8      +20.3      ``key_req`` to the key data clock gate
+``key_ack``                         +626.0      +119.7     ``u_key_port/req_sent`` to ``key_ack``
+==================================  ==========  =========  ======================================================
 
 The input slacks are the worst over the endpoints whose worst path starts
 at that port group, as the sign-off's path table lists them.
@@ -171,54 +185,58 @@ tree of the block. The chip's clock tree delivers ``clk`` to the pin early
 enough that the block's mean register arrival lines up with the clock at the
 neighbours' registers, and keeps its transition at the pin within 70 ps. The
 insertion delay to balance is the mean arrival of the following table, which
-the sign-off of run r14 measured from the clock pin to the active edge of each
+the sign-off of run r19 measured from the clock pin to the active edge of each
 register (macros and clock gates left out), midway between the early and late
 arrival under the derates of each corner.
 
 =======================  ========================  ========  ========  ========
 Clock                    Pins                      SS (ps)   TT (ps)   FF (ps)
 =======================  ========================  ========  ========  ========
-``clk``, func            ``clk``                   333.8     237.8     188.5
-``key_clk``, func        ``key_clk``               171.5     121.0     95.7
-test clock, shift        ``clk`` and ``key_clk``   331.9     236.4     187.4
+``clk``, func            ``clk``                   338.3     241.3     191.6
+``key_clk``, func        ``key_clk``               172.8     122.0     96.5
+test clock, shift        ``clk`` and ``key_clk``   336.3     239.9     190.4
 =======================  ========================  ========  ========  ========
 
 The spread of the port registers about the mean is bounded by 5% of the
-period. The figures of run r14 are given in the following table.
+period. The port registers are those on paths to or from a port with
+``scan_en`` held at 0, 814 of ``clk`` and 68 of ``key_clk``. The figures of
+run r19 are given in the following table.
 
 ===========  ======  ===========  ==========  ==========================================
 Clock        Corner  Spread (ps)  Bound (ps)  Result
 ===========  ======  ===========  ==========  ==========================================
-``clk``      SS      48.8         62.5        met, all 5,851 registers
-``clk``      TT      37.9         62.5        met
-``clk``      FF      33.1         62.5        met
-``key_clk``  SS      18.9         100         met, all 68 registers
-``key_clk``  TT      13.9         100         met
-``key_clk``  FF      11.4         100         met
+``clk``      SS      52.1         62.5        met, all 814 registers
+``clk``      TT      41.7         62.5        met
+``clk``      FF      36.5         62.5        met
+``key_clk``  SS      23.9         100         met, all 68 registers
+``key_clk``  TT      17.9         100         met
+``key_clk``  FF      14.7         100         met
 ===========  ======  ===========  ==========  ==========================================
 
-The latest port register at SS is ``u_update/valid3``, at 382.5 ps.
-The clock pin transition is 42.9 ps at TT. The clock trunk leaves M5 to M7 for
-180.74 um of wire and 280 vias beyond pin access, on 94 of 608 trunk nets,
+The latest port register at SS is ``rst_core``, at 390.3 ps.
+The clock pin transition is 57.6 ps at TT. The clock trunk leaves M5 to M7 for
+72.88 um of wire and 291 vias beyond pin access, on 98 of 604 trunk nets,
 which stands open against the specification's rule of pin access only.
 
-The timing models carry the following values on their clock pins (rising
-edge).
+The timing models of run r19 carry the following values on their clock pins
+(rising edge).
 
 ====================  ===========  =================  =============  ===========
 Model                 Pin          Capacitance (fF)   Earliest (ps)  Latest (ps)
 ====================  ===========  =================  =============  ===========
-``bpu_ss_aged.lib``   ``clk``      10.6               236.9          385.5
-``bpu_ss_aged.lib``   ``key_clk``  7.4                123.2          182.2
-``bpu_ff.lib``        ``clk``      10.9               143.0          224.8
-``bpu_ff.lib``        ``key_clk``  7.7                73.9           103.7
+``bpu_ss_aged.lib``   ``clk``      10.7               233.4          391.0
+``bpu_ss_aged.lib``   ``key_clk``  7.4                123.5          189.0
+``bpu_ff.lib``        ``clk``      11.0               139.4          232.4
+``bpu_ff.lib``        ``key_clk``  7.7                73.8           108.2
 ====================  ===========  =================  =============  ===========
 
 The models were written one corner to a session on the parasitics of the
 flow, with the constraints' derates annotated, and ``make check-model``
 compared their setup, hold and clock-to-output on ports of every interface
-with the block's own timing at the same corner. The tree of the chip is
-balanced to the mean of the first table.
+with the block's own timing at the same corner, with ``scan_en`` held at 0 as
+in the written constraints. In run r19 both models agreed with it within the
+check's tolerances. The tree of the chip is balanced to the mean of the first
+table.
 
 4.2 Key clock and shift clock
 -----------------------------
@@ -230,7 +248,7 @@ interface, Section 2.4).
 
 In scan shift the tester drives one 100 MHz clock into both ``clk`` and
 ``key_clk``. The two trees are balanced separately, and at SS the key tree
-arrives about 162 ps before the core tree. The lockup latch of chain 7
+arrives about 165 ps before the core tree. The lockup latch of chain 7
 covers that difference (Section 7).
 
 5. Resets
@@ -309,7 +327,7 @@ Full scan uses eight chains, stitched by location and restitched leaf net by
 leaf net after the clock tree. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``, and no chain inverts. ``scan_en`` is held at 1 in scan shift
 and at 0 in every other mode. It is also the test enable of the clock gates,
-which therefore pass the clock in shift. The chains of run r14 are given in
+which therefore pass the clock in shift. The chains of run r19 are given in
 the following table, with pin positions on the west edge.
 
 =====  ==================  ===================  =====  ==================================================
@@ -329,19 +347,20 @@ Chain  ``scan_in`` y (um)  ``scan_out`` y (um)  Flops  Content
 All 5,920 flops lie on the chains. The lockup latch (``scan_lockup_key``) is
 clocked from the leaf of the last key flop and is open while that clock is
 low. The core flop after it then captures at the next edge whatever the skew
-between the two trees. The shift figures of run r14
+between the two trees. The shift figures of run r19
 are given in the following table.
 
 ===========================================  ==================================================
 Item                                         Result
 ===========================================  ==================================================
 Shift clock and port budgets                 10 ns, 5.0 ns in and out
-Setup of the shift mode, SS                  +4.328 ns
-Hold of the shift mode, FF                   +8.96 ps
-``scan_in`` hold, FF                         +26.6 ps
-``scan_out`` output hold, FF                 +50.7 ps
+Setup of the shift mode, SS                  +4.336 ns
+Hold of the shift mode, FF                   +10.59 ps
+``scan_in`` hold, FF                         +27.1 ps
+``scan_out`` output hold, FF                 +56.3 ps
 Scan shift simulation                        256 bits through each chain, none wrong
-``scan_out`` transition, SS                  within 120 ps, worst ``scan_out[0]`` at 106.2 ps
+``scan_out`` transition, SS                  within 120 ps in run r19. The worst port in run
+                                             r14 was ``scan_out[0]``, at 106.2 ps
 ===========================================  ==================================================
 
 Each chain ends at the flop nearest its ``scan_out`` pin, and the output
@@ -357,7 +376,7 @@ balanced to each other, or the key crossing masked by the pattern generator.
 
 The block has one supply pair and no other domain. Its pins are the M9 straps
 of its mesh, upright over the whole core height, as given in the following
-table from the abstract of run r14.
+table from the abstract of run r19.
 
 =====  =====  ======  ==========  ==========  =======================  ==================
 Net    Layer  Straps  Width (um)  Pitch (um)  Strap centres, x (um)    Extent, y (um)
@@ -395,7 +414,7 @@ The current under each tile is estimated by the flow (``make ir``) from
 Liberty power at the slow corner with an activity of 0.1 and the macro power
 of the specification, at 0.63 V, on the clock-tree database of run r06. It
 totals 69.0 mW (109.5 mA) and is given in the following table. It was not
-regenerated on run r14.
+regenerated on run r19.
 
 =================  ==========  ============  =============  ===============
 Tile rows, y (um)  x 0 to 50   x 50 to 100   x 100 to 150   x 150 to 197.9
@@ -405,7 +424,7 @@ Tile rows, y (um)  x 0 to 50   x 50 to 100   x 100 to 150   x 150 to 197.9
 0 to 50            4.6 mA      6.2 mA        5.5 mA         13.3 mA
 =================  ==========  ============  =============  ===============
 
-The sign-off of run r14 gives 66.25 mW on the bench workload at TT, of which
+The sign-off of run r19 gives 66.34 mW on the bench workload at TT, of which
 the macros take 55.20 mW.
 
 8.3 IR drop budget
@@ -413,17 +432,17 @@ the macros take 55.20 mW.
 
 In the chip the drop inside the block adds to the drop of the package and of
 the chip's grid ahead of the bump landings, so the specification's limit of 2%
-per rail is shared between them. The sign-off of run r14 measured the static
+per rail is shared between them. The sign-off of run r19 measured the static
 drop of the block from ideal supplies at the landings (110 VDD and 120 VSS
-feed points on the M9 straps), with the workload power of 66.2 mW and a 0.70 V
+feed points on the M9 straps), with the workload power of 66.3 mW and a 0.70 V
 supply. The share that remains for the chip is given in the following table.
 
-=====  =============  ================  =========================================  =================
-Rail   Limit          Block, r14        Worst point                                Left for the chip
-=====  =============  ================  =========================================  =================
-VDD    2% (14.0 mV)   0.80% (5.63 mV)   ``clock_macro_1_driver`` (100.6, 121.2)    1.20% (8.37 mV)
-VSS    2% (14.0 mV)   0.96% (6.70 mV)   ``u_tagged/u_table1/u_ram`` (10.5, 100.3)  1.04% (7.30 mV)
-=====  =============  ================  =========================================  =================
+=====  =============  ================  ============================================  =================
+Rail   Limit          Block, r19        Worst point                                   Left for the chip
+=====  =============  ================  ============================================  =================
+VDD    2% (14.0 mV)   0.80% (5.58 mV)   ``u_meta_queue/u_queue/u_ram`` (175.0, 16.1)  1.20% (8.42 mV)
+VSS    2% (14.0 mV)   0.96% (6.70 mV)   ``u_tagged/u_table1/u_ram`` (10.5, 100.3)     1.04% (7.30 mV)
+=====  =============  ================  ============================================  =================
 
 The block's drop is an estimate, because its macro power is the
 specification's figure added to the typical-only Liberty power.
@@ -464,20 +483,34 @@ that pass a macro, and every power and IR figure are therefore estimates. The
 macro cells in the GDS hold no shapes, because the SRAMs of the kit have no
 layout. A chip-level DRC or LVS sees them as empty cells.
 
-The written ``bpu_func.sdc`` holds ``scan_en`` at 0 by case analysis, as the
-sign-off does, and both models are written with it. The flow itself leaves
-``scan_en`` free so that shift paths get their hold repair. Both written SDCs
+The written ``bpu_func.sdc`` holds ``scan_en`` at 0 by case analysis and sets
+no multicycle path on the scan pins, and both models are written with it. The
+sign-off of run r19 timed the functional mode in the same way. The flow itself
+leaves ``scan_en`` free so that shift paths get their hold repair, and its
+setting ``SCAN_EN_FREE`` is kept out of the sign-off's environment from commit
+e9581cf on. The sign-off runs up to run r17 received that setting. They timed
+the functional mode with ``scan_en`` free and with the flow's multicycle paths
+on the scan inputs and scan enables, and their figures include paths from
+``scan_en`` that the written constraints hold constant. Both written SDCs
 carry the aged derates of the slow corner.
 
-The open items of run r14 are the setup miss of 1.1 ps on the redirect path
-of Section 3.3 and the trunk wire below M5 of Section 4.1.
+The sign-off command passes run r19 (SIGNOFF PASS). Setup is met by 13.7 ps
+at SS. Hold is met in both modes by 10.6 ps at FF, 26.3 ps at SS and 19.0 ps
+at TT. The transition limits and the port-register skew are met at every
+corner. One item stays open. The project's own check of clock wire by layer
+finds 72.88 um of trunk wire below M5 beyond pin access (Section 4.1), against
+the specification's rule of pin access only. Four attempts have not removed
+it, and it stays on the list of pending items with that figure. The block is
+handed off with that item open.
 
 10. Sources
 ===========
 
-The figures were read from the sign-off report of run r14 (its timing, clock,
+The figures were read from the sign-off report of run r19 (its timing, clock,
 IR and power items), the hand-off views of that run, and the project's checks
 on its final database. The tile currents come from the flow's estimate on
-run r06. Nothing was run for this document. No model exists at TT, the IR drop was
+run r06, and the transition of ``scan_out[0]`` from the sign-off of run r14,
+because the sign-off of run r19 reports only the worst pin of the block.
+Nothing was run for this document. No model exists at TT, the IR drop was
 analysed in the functional mode only, and no chip-level clock balancing, IR
 analysis or DRC has been run with these views.

@@ -70,6 +70,11 @@ build ended::
 
     SIGNOFF PASS bpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+A run of the release bars on the same build and commit (``signoff run
+signoff/bpu.toml --release``, its own output folder) ended::
+
+    SIGNOFF PASS bpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The project's own checks gave 5 passed and 1 failed (clock_layers, 72.88 um
 as in r17), and the target checks passed. The figures of r17 and r19 are
 given in the following table (sign-off, worst slack over both modes).

@@ -27,6 +27,9 @@ change no stage of the flow. The sign-off command ended with this line:
 
     SIGNOFF PASS bpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+A run of the release bars (`signoff run signoff/bpu.toml --release`) on the
+same build ended with "SIGNOFF PASS bpu: 29 passed".
+
 Setup, hold, the port-register skew and the transition limits are met in both
 modes at every corner. The ECO stage now ends with a last hold and slew round
 on its own routed wires, which routes again only the nets it changes; in r19
