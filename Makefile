@@ -13,7 +13,10 @@ export TMPDIR    = /tmp
 # Runs repeat exactly only at one thread count
 override NUM_CORES := 8
 
+# Sign-off's functional constraints, and the flow's, which source them and
+# free scan_en
 SDC             ?= constraints/bpu_func.sdc
+FLOW_SDC        ?= flow/bpu_flow.sdc
 
 # RTL files in design.json's order, else every file in rtl/
 ifeq ($(origin RTL_FILES),undefined)
@@ -33,13 +36,6 @@ STAMPS          := $(BUILD)/stamps
 
 include flow/config.mk
 
-# SCAN_EN_FREE frees scan_en in the functional SDC for the flow's own repairs.
-# ORFS reads it from config.mk itself, so it is kept out of every other
-# recipe's environment. Exported, it reached the sign-off run, which then
-# timed the functional mode with scan_en free and the flow's multicycles on
-# the scan pins (run r17 and before).
-unexport SCAN_EN_FREE
-
 # The platform's DONT_USE_CELLS overwrites any value but the command line's
 DONT_USE        := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
@@ -54,7 +50,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	HIST_LEN=$(HIST_LEN) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" \
-	SDC_FILE=$(abspath $(SDC)) \
+	SDC_FILE=$(abspath $(FLOW_SDC)) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
 #------------------------------------------------------------------------------
@@ -64,7 +60,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # follows by file date.
 synth_VARS      = RTL_FILES VERILOG_TOP_PARAMS ASAP7_USE_VT CORNER CORNERS ADDER_MAP_FILE \
                   SYNTH_ARGS SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE SYNTH_HDL_FRONTEND \
-                  ABC_CLOCK_PERIOD_IN_PS SYNTH_DONT_USE SCAN_EN_FREE
+                  ABC_CLOCK_PERIOD_IN_PS SYNTH_DONT_USE
 floorplan_VARS  = CORE_UTILIZATION_TARGET CORE_ASPECT_WIDTH
 macro_VARS      = MACRO_PLACE_HALO
 tapcell_VARS    = MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
@@ -92,17 +88,17 @@ $(STAMPS)/%.vars: FORCE
 # reruns only the stages whose sources changed
 platform_SRC    = flow/platform.py
 synth_SRC       = $(RTL_FILES)
-sdc_SRC         = $(SDC)
+sdc_SRC         = $(SDC) $(FLOW_SDC)
 floorplan_SRC   = flow/floorplan.tcl flow/scan_swap.tcl
 macro_SRC       = flow/macro_place.tcl flow/util.tcl
 pdn_SRC         = flow/pdn.tcl flow/util.tcl
 pins_SRC        = flow/pins.tcl flow/util.tcl
 place_SRC       = flow/global_place.tcl flow/scan_stitch.tcl flow/supplies.tcl
 resize_SRC      = flow/supplies.tcl
-cts_SRC         = $(CTS_SCRIPTS) flow/cts_resume.tcl $(SDC)
+cts_SRC         = $(CTS_SCRIPTS) flow/cts_resume.tcl $(SDC) $(FLOW_SDC)
 grt_SRC         = $(GRT_SCRIPTS)
-eco_SRC         = $(ECO_SCRIPTS)
-eco_hold_SRC    = $(ECO_HOLD_SCRIPTS)
+eco_SRC         = $(ECO_SCRIPTS) $(SDC) $(FLOW_SDC)
+eco_hold_SRC    = $(ECO_HOLD_SCRIPTS) $(SDC) $(FLOW_SDC)
 views_SRC       = flow/views.tcl constraints/bpu_func.sdc constraints/bpu_shift.sdc
 
 $(STAMPS)/%.src: FORCE
@@ -132,8 +128,11 @@ $(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.src $(STAMPS)/synth.vars $(PLATFORM_STAM
 	@test -n "$(RTL_FILES)" || { echo "no RTL files" >&2; exit 1; }
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys
 
+# The flow's SDC sources the functional one by a path relative to itself,
+# which a copy in the results folder would break, so synthesis reads a line
+# that sources it in place
 $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(STAMPS)/sdc.src
-	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	printf 'source %s\n' $(abspath $(FLOW_SDC)) > $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	$(call cell_count,1_synth)
 

@@ -21,29 +21,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 #------------------------------------------------------------------------------
 # Shift paths are a mode of their own (bpu_shift.sdc), so scan_en is held low
-# here. The flow may set SCAN_EN_FREE to 1 to time both muxes in one session and
-# repair hold on the shift paths too.
-set scan_en_free 0
-if {[info exists ::SCAN_EN_FREE]} {
-    set scan_en_free $::SCAN_EN_FREE
-} elseif {[info exists ::env(SCAN_EN_FREE)]} {
-    set scan_en_free $::env(SCAN_EN_FREE)
-}
-if {!$scan_en_free} {
-    set_case_analysis 0 [get_ports scan_en]
-}
-
-# Flow only: a scan input carries data only while scan_en is high, which is
-# shift mode at 100 MHz, eight core periods, where bpu_shift.sdc times it, and
-# scan_en itself changes only in test, at the same rate. With scan_en free the
-# setup checks of the scan inputs and scan enables of flops and clock gates
-# therefore move to the eighth edge, and their hold checks stay on the launch
-# edge.
-set scan_pins [get_pins -quiet -hierarchical {*/SI */SE}]
-if {$scan_en_free && [llength $scan_pins] > 0} {
-    set_multicycle_path -setup 8 -to $scan_pins
-    set_multicycle_path -hold  7 -to $scan_pins
-}
+set_case_analysis 0 [get_ports scan_en]
 
 #------------------------------------------------------------------------------
 # Boundary drive, load and transition

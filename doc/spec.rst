@@ -993,17 +993,19 @@ with ``set_false_path -hold``. The grade rules are applied by a build script
 that writes a run-time copy of the platform settings outside the checkout.
 SLVT cells are limited to 35% of the standard cells.
 
-The flow times both scan muxes in one session with ``scan_en`` free
-(``SCAN_EN_FREE``), so that shift paths get hold repair with the functional
-ones. A scan input carries data only while ``scan_en`` is high, which is shift
-mode at 100 MHz, eight core periods, where the shift SDC times it, and
-``scan_en`` itself changes only in test. In the flow alone, the functional SDC
-therefore moves the setup check of every scan input and scan enable (flops and
-clock gates) to the eighth edge and keeps its hold check on the launch edge. Sign-off holds
-``scan_en`` low in the functional mode and never applies this exception. The
-Makefile keeps ``SCAN_EN_FREE`` out of the sign-off run's environment; up to
-run r17 it was exported there, and those sign-off runs timed the functional
-mode with ``scan_en`` free (runs/r19_hold_round.rst).
+The functional SDC holds ``scan_en`` low by case analysis. The flow reads an
+SDC of its own instead, which sources the functional one, frees ``scan_en``
+again and adds one exception, so that both scan muxes are timed in one
+session and shift paths get hold repair with the functional ones. A scan
+input carries data only while ``scan_en`` is high, which is shift mode at
+100 MHz, eight core periods, where the shift SDC times it, and ``scan_en``
+itself changes only in test. The flow's SDC therefore moves the setup check
+of every scan input and scan enable (flops and clock gates) to the eighth
+edge and keeps its hold check on the launch edge. Sign-off and the hand-off
+views read the functional SDC alone and never apply this exception. Up to
+run r17 a setting in the environment freed ``scan_en`` within the functional
+SDC, and those sign-off runs timed the functional mode with ``scan_en`` free
+(runs/r19_hold_round.rst).
 
 In shift mode one test clock reaches both ends of the key crossing, through
 the ``key_clk`` tree and the ``clk`` tree, which are balanced each on its own

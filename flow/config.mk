@@ -13,16 +13,15 @@ export PLATFORM_DIR           ?= $(abspath $(FLOW_DIR)/../build/platform/asap7)
 #------------------------------------------------------------------------------
 HIST_LEN                      ?= 192
 export VERILOG_FILES          ?= $(sort $(wildcard $(FLOW_DIR)/../rtl/*.sv))
-export SDC_FILE               ?= $(abspath $(FLOW_DIR)/../constraints/bpu_func.sdc)
+
+# The flow's constraints leave scan_en free, so that shift paths are timed and
+# get hold repair along with the functional ones
+export SDC_FILE               ?= $(abspath $(FLOW_DIR)/bpu_flow.sdc)
 export SYNTH_HDL_FRONTEND      = slang
 export VERILOG_TOP_PARAMS      = HIST_LEN $(HIST_LEN)
 
 # The SDC sets the period through variables, so the flow does not parse it
 export ABC_CLOCK_PERIOD_IN_PS  = 1250
-
-# scan_en stays free in the flow, so that shift paths are timed and get hold
-# repair along with the functional ones
-export SCAN_EN_FREE            = 1
 
 #------------------------------------------------------------------------------
 # Libraries and corners

@@ -24,10 +24,6 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::env(SIGNOFF_ROLE) $corner
 set ::clock_tree_built 1
 
-# The flow exports SCAN_EN_FREE for its own repairs. The hand-off constraints
-# are those of sign-off, which holds scan_en low in the functional mode.
-set ::SCAN_EN_FREE 0
-
 set ::boundary_calls {}
 set ::derate_calls {}
 foreach command {set_driving_cell set_load set_timing_derate} {

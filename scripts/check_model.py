@@ -195,7 +195,6 @@ read_spef $model_spef
 
 set ::env(SIGNOFF_ROLE) $model_corner
 set ::clock_tree_built 1
-set ::SCAN_EN_FREE 0
 rename set_driving_cell set_driving_cell_applied
 proc set_driving_cell {args} {}
 read_sdc $model_sdc

@@ -21,17 +21,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 #------------------------------------------------------------------------------
 # Shift paths are a mode of their own (bpu_shift.sdc), so scan_en is held low
-# here. The flow may set SCAN_EN_FREE to 1 to time both muxes in one session and
-# repair hold on the shift paths too.
-set scan_en_free 0
-if {[info exists ::SCAN_EN_FREE]} {
-    set scan_en_free $::SCAN_EN_FREE
-} elseif {[info exists ::env(SCAN_EN_FREE)]} {
-    set scan_en_free $::env(SCAN_EN_FREE)
-}
-if {!$scan_en_free} {
-    set_case_analysis 0 [get_ports scan_en]
-}
+set_case_analysis 0 [get_ports scan_en]
 
 #------------------------------------------------------------------------------
 # Boundary drive, load and transition
