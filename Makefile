@@ -495,6 +495,19 @@ redo-gds:
 SIGNOFF_LOG     := build/signoff/bpu.log
 CHECKS_LOG      := build/signoff/check-own.log
 
+# Trunk wire below M5 beyond pin access by cause, on the detailed route
+# before the ECO and on the final database, with close-ups of two escapes
+TRUNK_ESCAPES   := build/checks/trunk_escapes
+
+.PHONY: trunk-escapes
+trunk-escapes: $(RESULTS)/5_2_route.odb $(RESULTS)/6_final.odb
+	@mkdir -p $(dir $(TRUNK_ESCAPES))
+	openroad -no_splash -no_init -threads 1 -python -exit scripts/trunk_escapes.py \
+		$(RESULTS)/5_2_route.odb $(TRUNK_ESCAPES)_route > $(TRUNK_ESCAPES)_route.log 2>&1
+	openroad -no_splash -no_init -threads 1 -python -exit scripts/trunk_escapes.py \
+		$(RESULTS)/6_final.odb $(TRUNK_ESCAPES)_final > $(TRUNK_ESCAPES)_final.log 2>&1
+	head -3 $(TRUNK_ESCAPES)_route.txt $(TRUNK_ESCAPES)_final.txt
+
 .PHONY: signoff signoff-checks
 signoff:
 	$(MAKE) --no-print-directory clean-flow
@@ -509,6 +522,7 @@ signoff-checks:
 	signoff run $(SIGNOFF_CONFIG) -j 12 --record > $(SIGNOFF_LOG) 2>&1 || status=1; \
 	$(MAKE) --no-print-directory check-own > $(CHECKS_LOG) 2>&1 || status=1; \
 	$(MAKE) --no-print-directory targets >> $(CHECKS_LOG) 2>&1 || status=1; \
+	$(MAKE) --no-print-directory trunk-escapes >> $(CHECKS_LOG) 2>&1 || status=1; \
 	echo "=== sign-off ($(SIGNOFF_LOG))"; \
 	grep -E "^(FAIL|ERROR|OPEN)|SIGNOFF" $(SIGNOFF_LOG) || true; \
 	echo "=== own checks ($(CHECKS_LOG))"; \
