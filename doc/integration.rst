@@ -22,8 +22,11 @@ commit 38e03db, whose sign-off step was run a second time on the same build at
 commit 6a36364 (run record *r19 Clean make signoff of 38e03db: last hold round
 on the routed wires*). Both sign-off steps gave the same figures. The first
 failed only on a stale entry of the list of pending items, and the second
-ended with SIGNOFF PASS. The block is therefore signed off by the sign-off
-command. Setup, hold, the port-register skew and the transition limits are
+ended with SIGNOFF PASS. The block is not signed off, because the project's
+own check of clock wire by layer fails in the same run (72.88 um of trunk
+wire and 291 vias below M5 beyond pin access on 98 of 604 trunk nets), and
+the specification calls a design signed off only when the sign-off command
+passes and the project's checks pass. Setup, hold, the port-register skew and the transition limits are
 met in both modes at every corner. The project's own check of clock wire by
 layer fails in the same run, because the clock trunk still has wire below M5
 beyond pin access, and that hand-off target stays open (Section 9.2). Every
@@ -486,11 +489,11 @@ layout. A chip-level DRC or LVS sees them as empty cells.
 The written ``bpu_func.sdc`` holds ``scan_en`` at 0 by case analysis and sets
 no multicycle path on the scan pins, and both models are written with it. The
 sign-off of run r19 timed the functional mode in the same way. The flow itself
-leaves ``scan_en`` free so that shift paths get their hold repair, and its
-setting ``SCAN_EN_FREE`` is kept out of the sign-off's environment from commit
-e9581cf on. The sign-off runs up to run r17 received that setting. They timed
-the functional mode with ``scan_en`` free and with the flow's multicycle paths
-on the scan inputs and scan enables, and their figures include paths from
+reads constraints of its own, which leave ``scan_en`` free so that shift paths
+get their hold repair, and sign-off never reads them. The sign-off runs up to
+run r17 received the flow's setting in their environment. They timed the
+functional mode with ``scan_en`` free and with the flow's multicycle paths on
+the scan inputs and scan enables, and their figures include paths from
 ``scan_en`` that the written constraints hold constant. Both written SDCs
 carry the aged derates of the slow corner.
 
@@ -501,7 +504,7 @@ corner. One item stays open. The project's own check of clock wire by layer
 finds 72.88 um of trunk wire below M5 beyond pin access (Section 4.1), against
 the specification's rule of pin access only. Four attempts have not removed
 it, and it stays on the list of pending items with that figure. The block is
-handed off with that item open.
+not signed off and is handed off with that item open.
 
 10. Sources
 ===========

@@ -17,8 +17,11 @@ the chip team's notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The block is **signed off** by the sign-off command, and one project check
-stays open. The last whole run is r19, `make signoff` on a clean clone of
+The block is **not signed off**. The sign-off command passes, and one
+project check fails: 72.88 um of clock-trunk wire and 291 vias below M5
+beyond pin access on 98 of 604 trunk nets (clock_layers). The specification
+calls the design signed off only when one run gives SIGNOFF PASS and the
+project's checks pass. The last whole run is r19, `make signoff` on a clean clone of
 commit 38e03db, whose sign-off step was run again on the same build at
 commit 6a36364 after the stale hold row had left
 [signoff/pending](signoff/pending)
@@ -35,8 +38,8 @@ modes at every corner. The ECO stage now ends with a last hold and slew round
 on its own routed wires, which routes again only the nets it changes; in r19
 it added 34 hold buffers and took hold from -11.4 ps to met on its own
 extraction. The sign-off run now reads the functional mode with `scan_en`
-held low; up to r17 the Makefile exported the flow's `SCAN_EN_FREE` to it,
-and r17's hold misses at SS were `scan_en` paths.
+held low; up to r17 the Makefile passed it the flow's setting that freed
+`scan_en`, and r17's hold misses at SS were `scan_en` paths.
 
 The project's clock-wire-by-layer check stays open in
 [signoff/pending](signoff/pending): 72.88 um of clock-trunk wire below M5
