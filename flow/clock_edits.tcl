@@ -100,6 +100,24 @@ proc move_late_gates {block bound label} {
   return [llength $gate_moves]
 }
 
+# A cell swap at global route leaves the estimate inconsistent, and the
+# next insert_buffer stopped with EST-0104 (a repeater after an upsize in
+# one batch); with only a new placement estimate between them, the next
+# legalisation crashed in the global router. The stage that sets
+# ::clock_edit_refresh routes and estimates the swaps first; the ECO, on
+# extracted parasitics, leaves it unset.
+proc clock_swap {name master} {
+  replace_cell $name $master
+  set ::clock_swapped 1
+}
+
+proc clock_buffer {args} {
+  if {[info exists ::clock_edit_refresh] && [info exists ::clock_swapped] && $::clock_swapped} {
+    {*}$::clock_edit_refresh
+  }
+  insert_buffer {*}$args
+}
+
 #------------------------------------------------------------------------------
 # Clock nets with slow load pins
 #------------------------------------------------------------------------------
@@ -238,7 +256,7 @@ proc mend_slow_clock_nets {block bound reach label} {
       # escaped slashes, matches nothing (STA-0363)
       set pins [lmap iterm $group {get_pins [$iterm getName]}]
       # insert_buffer appends a number to the names that it is given
-      insert_buffer -buffer_cell $master -load_pins $pins \
+      clock_buffer -buffer_cell $master -load_pins $pins \
         -location [list [clock_um $x] [clock_um $y]] \
         -buffer_name ${label}_clock_repeater_$edits -net_name ${label}_clock_net_$edits
       set moved_net [[lindex $group 0] getNet]
@@ -250,7 +268,7 @@ proc mend_slow_clock_nets {block bound reach label} {
         $label $name $worst $what [llength $group] [clock_um $x] [clock_um $y]]
     } else {
       lassign $action kind name worst inst_name master larger
-      replace_cell $inst_name $larger
+      clock_swap $inst_name $larger
       puts [format "%s: clock net %s, worst load pin %.1f ps, driver %s from %s to %s" \
         $label $name $worst $inst_name $master $larger]
     }
@@ -296,7 +314,7 @@ proc speed_late_branches {bound rounds label} {
     foreach inst $drivers {
       set master [[$inst getMaster] getName]
       if {[dict exists $::clock_upsize $master] && [dict get $::clock_upsize $master] ne $master} {
-        replace_cell [$inst getName] [dict get $::clock_upsize $master]
+        clock_swap [$inst getName] [dict get $::clock_upsize $master]
         puts "$label: late registers, [$inst getName] from $master to [dict get $::clock_upsize $master]"
         incr resized
       }
@@ -356,7 +374,7 @@ proc slow_early_branches {bound label} {
     set flavor [lindex [split [[$leaf getMaster] getName] _] end]
     lassign [$leaf getLocation] x y
     set input [$leaf findITerm A]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$flavor -load_pins [get_pins [$input getName]] \
+    clock_buffer -buffer_cell BUFx4_ASAP7_75t_$flavor -load_pins [get_pins [$input getName]] \
       -location [list [clock_um $x] [clock_um $y]] \
       -buffer_name ${label}_clock_delay_$index -net_name ${label}_clock_delay_net_$index
     [$input getNet] setSigType CLOCK
