@@ -43,9 +43,14 @@ held low; up to r17 the Makefile passed it the flow's setting that freed
 
 The project's clock-wire-by-layer check stays open in
 [signoff/pending](signoff/pending): 72.88 um of clock-trunk wire below M5
-beyond pin access on 98 of 604 trunk nets, none over 4.32 um, after four
+beyond pin access on 98 of 604 trunk nets, none over 4.32 um, after the
 attempts listed in the row. `make signoff` exits with an error while it
-fails. The project's other checks pass: reset, scan shift through all eight
+fails. [runs/r20_trunk_escapes.rst](runs/r20_trunk_escapes.rst) splits that
+wire by cause and judges three attempts on the escapes at trunk pins on
+detailed routes of r19's tree database. The flow takes the trunk site rules
+of the third from commit 7dbf2eb on, and with them and the split constraint
+files (commit ee84ef4) no whole run has been made yet; r19's figures are
+those of commit 38e03db. The project's other checks pass: reset, scan shift through all eight
 chains, SLVT share, the abstract LEF, the timing models, and the floorplan
 and scan targets. The RTL is frozen at `HIST_LEN` 192, and the testbench,
 mutant and coverage bars are met; the one surviving mutant is shown
