@@ -123,10 +123,11 @@ hold_endpoint_buffers 0.0 4 grt_hold
 global_route -start_incremental
 detailed_placement -max_displacement $legal_reach
 # The gate moves, the branch edits and the repairs' legalisation put some
-# trunk cells back onto faulty sites (on run r16's database at the end of
-# this stage 172 in the strap bands); they are moved again before the last
-# route (trunk_rows.tcl)
-trunk_cells_to_free_sites $block $::trunk_strap_margin
+# trunk cells into the gcell rows of the M6 straps (on run r16's database
+# at the end of this stage 172, 170 of them left there by the older
+# legalisation at the stage's start); they are moved out again before the
+# last route (trunk_rows.tcl)
+trunk_cells_off_strap_rows $block $::trunk_strap_margin
 global_route -end_incremental -congestion_report_file $reports/congestion_post_repair_timing.rpt
 global_connect
 

@@ -113,9 +113,9 @@ foreach name $mixed {
 }
 
 #------------------------------------------------------------------------------
-# Trunk cells onto sites with free via stacks (global route stage only)
+# Trunk cells out of the strap rows (global route stage only)
 #------------------------------------------------------------------------------
 if {![info exists ::trunk_cells_stay]} {
   source [file join [file dirname [info script]] trunk_rows.tcl]
-  trunk_cells_to_free_sites $block $strap_margin
+  trunk_cells_off_strap_rows $block $strap_margin
 }

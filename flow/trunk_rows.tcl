@@ -1,30 +1,26 @@
 #------------------------------------------------------------------------------
-# trunk_rows.tcl  Clock-trunk cells onto sites with free via stacks
+# trunk_rows.tcl  Clock-trunk cells out of the gcell rows of the M6 straps
 #------------------------------------------------------------------------------
-# The trunk is routed on M5 to M7, so its only horizontal layer is M6, and
-# each trunk pin needs a via stack from M1 to M5. A trunk cell's site is
-# faulty when one of its trunk pins
-#  - lies in the two gcell rows under an M6 strap pair (a band), where no
-#    trunk wire at double spacing fits on M6. The global router then runs a
-#    net whose pins all lie in the band along it on M4 (run r13: 111.7 um of
-#    M4 guides on 8 trunk nets).
-#  - has its whole x range within 0.08 um of an M5 strap, so that its stack
-#    cannot land on M5 at the trunk rule's spacing and steps aside below M5
-#    (run r19: 25 such escapes, 9.15 um of the final figure).
-#  - lies within 0.15 um in x (three M5 tracks) and 0.6 um in y (two rows) of
-#    a trunk pin of another net, so that the two stacks and the M5 wire that
-#    leaves one of them share a column (r19: 13 escapes under other trunk
-#    wire, 6.72 um, most in the knots of the choice rows and the update and
-#    override pipelines).
-# Each cell on a faulty site goes to the nearest free site, up to six rows
-# and 16 sites away, whose pins have no fault and which no fixed cell and no
-# cell moved before it takes, and is held (FIRM) while the placement is
-# legalised around it, so that the legaliser moves the other cells out of
-# its way and not it back. Cells that the legaliser pushes onto faulty sites
-# are moved in the next round, six rounds at most, and the ones left are
-# listed; the moved cells are then released (PLACED). Without the hold
-# (commit 2910a13, run r15) the legaliser put 170 of 393 cells back into the
-# bands. The ECO leaves cells where they are (eco.tcl sets
+# The trunk is routed on M5 to M7, so its only horizontal layer is M6. In the
+# two gcell rows under each M6 strap pair route_prepare.tcl keeps back the
+# M6 capacity that the straps really take, and no trunk wire at double
+# spacing fits there. The global router routes in two dimensions first and
+# then gives the layers: a net whose pins all lie in such a row runs along
+# it, finds no M6 to put the run on, and is given M4 below its layer range
+# (run r13: 111.7 um of M4 guides on 8 trunk nets, 17 trunk nets stripped
+# of their rule, and the detailed router drew the trunk on M4 there). Each
+# cell on a trunk net whose trunk pins lie in such a row is moved to the
+# nearest row outside it, at the same x, onto sites inside a row that no
+# fixed cell and no cell moved before it takes, and is held (FIRM) while
+# the placement is legalised around it, so that the legaliser moves the
+# other cells out of its way and not it back into the band. Cells that the
+# legaliser pushes into a band are moved in the next round, six rounds at
+# most, and the ones left are listed; the moved cells are then released
+# (PLACED). On the tree database of run r16 the first round moved all 393
+# cells with pins in the bands, the next three 56, 12 and 1 that the
+# legaliser had pushed in, and none was left, with at most 3.7 um of
+# displacement. Without the hold (commit 2910a13, run r15) the legaliser put
+# 170 of them back. The ECO leaves cells where they are (eco.tcl sets
 # ::trunk_cells_stay).
 
 # Rows of gcells, in dbu, that an M6 strap pair widened by margin touches
@@ -71,124 +67,24 @@ proc in_band {y bands} {
   return 0
 }
 
-# M5 straps widened by reach, listed under each micron of x they touch
-proc m5_strap_spans {block reach_um} {
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {round($reach_um * $dbu)}]
-  set m5 [[ord::get_db_tech] findLayer M5]
-  set spans [dict create]
-  foreach net [$block getNets] {
-    if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [$box getTechLayer] != $m5 || [$box getDX] > [$box getDY]} {
-          continue
-        }
-        set span [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}] [$box yMin] [$box yMax]]
-        for {set bin [expr {[lindex $span 0] / $dbu}]} {$bin <= [lindex $span 1] / $dbu} {incr bin} {
-          dict lappend spans $bin $span
-        }
-      }
-    }
-  }
-  return $spans
-}
-
-# A pin is under a strap when its whole x range lies in a widened strap
-proc under_m5_strap {box spans dbu} {
-  lassign $box x1 y1 x2 y2
-  set y [expr {($y1 + $y2) / 2}]
-  set bin [expr {$x1 / $dbu}]
-  if {![dict exists $spans $bin]} {
-    return 0
-  }
-  foreach span [dict get $spans $bin] {
-    lassign $span lo hi bottom top
-    if {$x1 >= $lo && $x2 <= $hi && $y >= $bottom && $y <= $top} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Boxes of the trunk pins of inst, each with its net
-proc trunk_pins {inst ndr} {
-  set pins {}
+# Trunk pins of inst that lie in a band
+proc trunk_pins_in_band {inst ndr bands} {
+  set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net == "NULL" || [$net getNonDefaultRule] != $ndr} {
       continue
     }
     set box [$iterm getBBox]
-    lappend pins [list [$net getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
-  }
-  return $pins
-}
-
-# Every trunk pin by bin of y, for the crowding test
-proc trunk_pin_map {block ndr ctx} {
-  set map [dict create]
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] != $ndr} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      dict lappend map [expr {$y / [dict get $ctx crowd_y]}] \
-        [list [[$iterm getInst] getName] [$net getName] $x $y]
+    if {[in_band [expr {([$box yMin] + [$box yMax]) / 2}] $bands]} {
+      incr count
     }
   }
-  return $map
+  return $count
 }
 
-proc crowded {name net box map ctx} {
-  lassign $box x1 y1 x2 y2
-  set x [expr {($x1 + $x2) / 2}]
-  set y [expr {($y1 + $y2) / 2}]
-  set reach_x [dict get $ctx crowd_x]
-  set reach_y [dict get $ctx crowd_y]
-  set bin [expr {$y / $reach_y}]
-  foreach near [list [expr {$bin - 1}] $bin [expr {$bin + 1}]] {
-    if {![dict exists $map $near]} {
-      continue
-    }
-    foreach pin [dict get $map $near] {
-      lassign $pin other other_net px py
-      if {$other ne $name && $other_net ne $net && abs($px - $x) < $reach_x && abs($py - $y) < $reach_y} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-# Faults of the site that inst stands on: a trunk pin in an M6 strap band,
-# a trunk pin whose via stack would land on an M5 strap, or a trunk pin of
-# another net so close that the two stacks share an M5 column
-proc site_faults {inst ndr ctx map} {
-  set faults {}
-  set name [$inst getName]
-  foreach pin [trunk_pins $inst $ndr] {
-    lassign $pin net box
-    if {[in_band [expr {([lindex $box 1] + [lindex $box 3]) / 2}] [dict get $ctx bands]]} {
-      lappend faults band
-    }
-    if {[under_m5_strap $box [dict get $ctx spans] [dict get $ctx dbu]]} {
-      lappend faults strap
-    }
-    if {[crowded $name $net $box $map $ctx]} {
-      lappend faults crowd
-    }
-  }
-  return [lsort -unique $faults]
-}
-
-# Cells on trunk nets whose site has a fault
-proc misplaced_trunk_cells {block ndr ctx map} {
+# Cells on trunk nets with a trunk pin in a band
+proc trunk_cells_in_bands {block ndr bands} {
   set cells [dict create]
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] != $ndr} {
@@ -199,50 +95,29 @@ proc misplaced_trunk_cells {block ndr ctx map} {
       if {[dict exists $cells [$inst getName]] || [$inst isFixed] || [[$inst getMaster] isBlock]} {
         continue
       }
-      set faults [site_faults $inst $ndr $ctx $map]
-      if {[llength $faults] > 0} {
-        dict set cells [$inst getName] [list $inst $faults]
+      if {[trunk_pins_in_band $inst $ndr $bands] > 0} {
+        dict set cells [$inst getName] $inst
       }
     }
   }
   return [dict values $cells]
 }
 
-proc trunk_site_context {block margin_um} {
-  set dbu [$block getDbUnitsPerMicron]
-  set ctx [dict create dbu $dbu]
-  dict set ctx bands [strap_gcell_bands $block $margin_um]
-  # A V4 landing at the trunk rule's spacing from the strap: half the M5
-  # width, double spacing and the landing's end extension
-  dict set ctx spans [m5_strap_spans $block 0.08]
-  # Three M5 tracks apart, and two rows up or down
-  dict set ctx crowd_x [expr {round(0.15 * $dbu)}]
-  dict set ctx crowd_y [expr {round(0.6 * $dbu)}]
-  return $ctx
-}
-
-proc trunk_cells_to_free_sites {block margin_um} {
+proc trunk_cells_off_strap_rows {block margin_um} {
   set ndr [$block findNonDefaultRule clock_trunk]
-  set ctx [trunk_site_context $block $margin_um]
+  set bands [strap_gcell_bands $block $margin_um]
   set rows [row_spans $block]
   set taken [fixed_boxes $block $rows]
   set held {}
+  set left 0
   for {set round 1} {$round <= 6} {incr round} {
-    set map [trunk_pin_map $block $ndr $ctx]
-    set cells [misplaced_trunk_cells $block $ndr $ctx $map]
+    set cells [trunk_cells_in_bands $block $ndr $bands]
     if {[llength $cells] == 0} {
       break
     }
-    set counts [dict create band 0 strap 0 crowd 0]
-    foreach cell $cells {
-      foreach fault [lindex $cell 1] {
-        dict incr counts $fault
-      }
-    }
-    lassign [move_trunk_cells $ndr $ctx map $rows taken [lmap cell $cells {lindex $cell 0}]] moved shift
-    puts [format "trunk_rows.tcl: round %d, %d trunk cells on faulty sites (%d band, %d strap, %d crowd), %d moved by %.2f um on average" \
-      $round [llength $cells] [dict get $counts band] [dict get $counts strap] [dict get $counts crowd] \
-      [llength $moved] [expr {[llength $moved] ? $shift / [llength $moved] : 0}]]
+    lassign [move_trunk_cells $ndr $bands $rows taken $cells] moved shift
+    puts [format "trunk_rows.tcl: round %d, %d M6 strap bands, %d trunk cells with pins in them, %d moved by %.2f rows on average" \
+      $round [llength $bands] [llength $cells] [llength $moved] [expr {[llength $moved] ? double($shift) / [llength $moved] : 0}]]
     foreach inst $moved {
       $inst setPlacementStatus FIRM
     }
@@ -252,11 +127,10 @@ proc trunk_cells_to_free_sites {block margin_um} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
-  set left [misplaced_trunk_cells $block $ndr $ctx [trunk_pin_map $block $ndr $ctx]]
-  puts "trunk_rows.tcl: [llength $held] trunk cells moved in all, [llength $left] left on faulty sites"
-  foreach cell $left {
-    lassign $cell inst faults
-    puts "trunk_rows.tcl: left on a faulty site: [$inst getName] ([[$inst getMaster] getName]): $faults"
+  set left [trunk_cells_in_bands $block $ndr $bands]
+  puts "trunk_rows.tcl: [llength $held] trunk cells moved in all, [llength $left] left with pins in the strap bands"
+  foreach inst $left {
+    puts "trunk_rows.tcl: left in a strap band: [$inst getName] ([[$inst getMaster] getName])"
   }
   return [llength $left]
 }
@@ -270,7 +144,6 @@ proc row_spans {block} {
     dict set rows orient $y [$row getOrient]
     dict lappend rows span,$y [list [$box xMin] [$box xMax]]
     dict set rows height [[$row getSite] getHeight]
-    dict set rows site [[$row getSite] getWidth]
     if {![dict exists $rows base] || $y < [dict get $rows base]} {
       dict set rows base $y
     }
@@ -323,50 +196,31 @@ proc overlaps_any {rect boxes y} {
   return 0
 }
 
-# Each cell to the nearest free site, up to six rows and 16 sites away,
-# where its trunk pins have no fault. Sites that fixed and already moved
-# cells take are not used.
-proc move_trunk_cells {ndr ctx map_name rows taken_name cells} {
+# Each cell to the nearest row, up to six away, where its trunk pins leave
+# the bands and its sites are free of fixed and already moved cells
+proc move_trunk_cells {ndr bands rows taken_name cells} {
   upvar $taken_name taken
-  upvar $map_name map
   set height [dict get $rows height]
-  set site [dict get $rows site]
-  set dbu [dict get $ctx dbu]
-  set offsets {}
-  foreach k {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
-    for {set step -16} {$step <= 16} {incr step} {
-      if {$k != 0 || $step != 0} {
-        lappend offsets [list $k $step [expr {abs($k) * $height + abs($step) * $site}]]
-      }
-    }
-  }
-  set offsets [lsort -integer -index 2 $offsets]
   set moved {}
-  set shift 0.0
+  set shift 0
   foreach inst $cells {
     lassign [$inst getLocation] x y
     set orient [$inst getOrient]
     set width [[$inst getMaster] getWidth]
-    set name [$inst getName]
-    if {[llength [site_faults $inst $ndr $ctx $map]] == 0} {
-      continue
-    }
     set best ""
-    foreach offset $offsets {
-      lassign $offset k step distance
-      set nx [expr {$x + $step * $site}]
+    foreach k {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
       set ny [expr {$y + $k * $height}]
-      if {![in_row $rows $nx $width $ny]} {
+      if {![in_row $rows $x $width $ny]} {
         continue
       }
-      set rect [list $nx $ny [expr {$nx + $width}] [expr {$ny + $height}]]
+      set rect [list $x $ny [expr {$x + $width}] [expr {$ny + $height}]]
       if {[overlaps_any $rect $taken $ny]} {
         continue
       }
       $inst setOrient [dict get $rows orient $ny]
-      $inst setLocation $nx $ny
-      if {[llength [site_faults $inst $ndr $ctx $map]] == 0} {
-        set best $distance
+      $inst setLocation $x $ny
+      if {[trunk_pins_in_band $inst $ndr $bands] == 0} {
+        set best $k
         dict lappend taken $ny $rect
         break
       }
@@ -376,18 +230,8 @@ proc move_trunk_cells {ndr ctx map_name rows taken_name cells} {
       $inst setLocation $x $y
       continue
     }
-    # The pin map follows the move
-    foreach bin [dict keys $map] {
-      dict set map $bin [lsearch -all -inline -not -index 0 [dict get $map $bin] $name]
-    }
-    foreach pin [trunk_pins $inst $ndr] {
-      lassign $pin net box
-      set px [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
-      set py [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
-      dict lappend map [expr {$py / [dict get $ctx crowd_y]}] [list $name $net $px $py]
-    }
     lappend moved $inst
-    set shift [expr {$shift + double($best) / $dbu}]
+    set shift [expr {$shift + abs($best)}]
   }
   return [list $moved $shift]
 }

@@ -43,7 +43,7 @@ r18     38e03db      192       ECO hold round       met        0          met   
 r19     38e03db      192       GDS, sign-off run    +13.7      0          met       0           0      6,963.6
 r20a    none         192       global route         -27.7      -0.057     met       0           n/a    n/a
 r20b    none         192       detailed route       met        0          met       0           0      n/a
-r20c    7dbf2eb      192       detailed route       -5.4       -0.016     met       0           0      n/a
+r20c    7dbf2eb      192       ECO stage            -18.1      n/a        met       0           0      n/a
 ======  ===========  ========  ===================  =========  =========  ========  ==========  =====  ===========
 
 r03 ran on an RTL that was not committed (see its record). r05 and r06 are
@@ -102,8 +102,9 @@ runs/r19_final.png and runs/r19_clock.png.
 r20a, r20b and r20c ran the global and detailed routes again from r19's tree
 database in copies of r19's build folder, with the trunk-cell padding (r20a,
 r20b, not committed) and the trunk site rules of commit 7dbf2eb (r20b, r20c);
-their timing figures are the global-route stage's report, r20a was stopped
-before its detailed route, and the trunk wire below M5 of each is in their
+their timing figures are the global-route stage's report, r20c's the ECO
+stage's own report on its extraction (without the last hold round), r20a was
+stopped before its detailed route, and the trunk wire below M5 of each is in their
 record (runs/r20_trunk_escapes.rst).
 r09, the ECO
 stage of commit a2d925d on r08's database, ran on a build machine that was

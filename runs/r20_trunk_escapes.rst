@@ -140,9 +140,37 @@ detailed-route violations          0          not run    0          0
 =================================  =========  =========  =========  =========
 
 The clock pin slews are global-route estimates (r19 signed off at 57.6 ps
-on routed wires). The site rules take the strap escapes down by a third and
-the crowded escapes by a fifth (with the padding, to almost none and by
-half, while other classes grew), but without the long runs, which come and go
-with each global route, the wire below M5 before the ECO falls only from
+on routed wires). Before the ECO the site rules take the strap escapes down
+by a third and the crowded escapes by a fifth (with the padding, to almost
+none and by half, while other classes grew), but without the long runs,
+which come and go with each global route, the wire below M5 falls only from
 77.51 to 73.26 um. Padding spreads the trunk cells of the knots further and
-costs the key unit's branch its balance, so it is not kept.
+costs the key unit's branch its balance.
+
+The ECO stage of r20c (``make 5_4_eco.odb`` on ten threads, without the
+stage's last hold round) then routed every net again, as r19's did. Its own
+report on its extraction and ``make trunk-escapes`` on ``5_4_eco.odb`` give
+the following figures; r19's ``5_4_eco.odb`` has the same trunk figure as its
+final database.
+
+==================================  ============  ============
+Figure after the ECO's reroute      r19           r20c
+==================================  ============  ============
+setup WNS at SS (ps)                +13.6         -18.1
+hold WNS (ps)                       -11.4         +5.2
+trunk below M5 beyond access (um)   72.88         86.33
+pieces, nets                        206, 98       189, 95
+escapes under M5 straps (um)        9.15          5.99
+escapes under other trunk (um)      6.72          13.58
+escapes under signal wire (um)      6.88          12.31
+==================================  ============  ============
+
+The site rules leave more trunk wire below M5 in the final route than r19's
+flow and cost 31.7 ps of setup, so the commit of this paragraph takes them out of
+the flow again. The flow keeps the refresh of the clock edits, which acts
+only where a buffer follows a swap in one batch and so not on r19's path.
+The escape class has now had three attempts (r20a, r20b, r20c), and r19's
+72.88 um stays the best figure. What is left is local demand for M5 and M6
+where trunk cells cluster: the rules move the escapes between classes but
+do not reduce that demand, which comes from the tree's shape (64 gated row
+trees meeting in the choice rows) and would need a change of the tree.

@@ -47,9 +47,10 @@ beyond pin access on 98 of 604 trunk nets, none over 4.32 um, after the
 attempts listed in the row. `make signoff` exits with an error while it
 fails. [runs/r20_trunk_escapes.rst](runs/r20_trunk_escapes.rst) splits that
 wire by cause and judges three attempts on the escapes at trunk pins on
-detailed routes of r19's tree database. The flow takes the trunk site rules
-of the third from commit 7dbf2eb on, and with them and the split constraint
-files (commit ee84ef4) no whole run has been made yet; r19's figures are
+detailed routes of r19's tree database. None lowered the final figure (the
+best, r20c, left 86.33 um after the ECO's reroute and cost setup), so the
+flow stays r19's. With the split constraint files (commit ee84ef4, equal to
+r19's flow up to the tree) no whole run has been made yet; r19's figures are
 those of commit 38e03db. The project's other checks pass: reset, scan shift through all eight
 chains, SLVT share, the abstract LEF, the timing models, and the floorplan
 and scan targets. The RTL is frozen at `HIST_LEN` 192, and the testbench,
