@@ -251,6 +251,7 @@ module bpu_fetch_loop
     logic       restart_q;
     logic       repairing_q;
     logic       request_q;
+    logic       override_q;
     logic [4:0] request_id_q;
     logic       issue_thread;
 
@@ -278,9 +279,11 @@ module bpu_fetch_loop
 
     always_ff @(posedge clk) begin
       if (!rst_core) begin
-        request_q <= 1'b0;
+        request_q  <= 1'b0;
+        override_q <= 1'b0;
       end else begin
-        request_q <= new_request[t];
+        request_q  <= new_request[t];
+        override_q <= new_request[t] & ~redirect_thread[t];
       end
     end
 
@@ -295,7 +298,11 @@ module bpu_fetch_loop
     assign fetch_ok[t]      = fetch_ok_q;
     assign restart[t]       = restart_q;
     assign repairing[t]     = repairing_q;
-    assign request_valid[t] = request_q;
+    // A redirect of the thread in the cycle after an override, the cycle of
+    // its ovr_ transfer, cancels the override's request as one in the
+    // override's own cycle does: the fetch target queue drops that transfer,
+    // so the queue and the history stay as they were before the override.
+    assign request_valid[t] = request_q & ~(override_q & redirect_thread[t]);
     assign request_id[t]    = request_id_q;
 
     // The thread's stored address is the request's address in the cycle

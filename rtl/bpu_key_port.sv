@@ -18,6 +18,8 @@ module bpu_key_port (
   logic rst_key;
   logic ack_seen;
   logic accept;
+  logic req_next;
+  logic key_ack_q;
   logic data_clk;
 
   always_ff @(posedge key_clk) begin
@@ -31,19 +33,22 @@ module bpu_key_port (
     .data_sync (ack_seen)
   );
 
-  assign accept  = rst_key & key_req & ~req_sent & ~ack_seen;
-  assign key_ack = rst_key & req_sent & ack_seen;
+  assign accept   = rst_key & key_req & ~req_sent & ~ack_seen;
+  assign req_next = accept | req_sent & key_req;
 
-  // Request state
+  // Request state. key_ack comes from a flop of its own, so that it cannot
+  // pulse while req_sent, ack_seen and rst_key switch at one edge.
   always_ff @(posedge key_clk) begin
     if (!rst_key) begin
-      req_sent <= 1'b0;
-    end else if (accept) begin
-      req_sent <= 1'b1;
-    end else if (!key_req) begin
-      req_sent <= 1'b0;
+      req_sent  <= 1'b0;
+      key_ack_q <= 1'b0;
+    end else begin
+      req_sent  <= req_next;
+      key_ack_q <= req_next & ack_seen;
     end
   end
+
+  assign key_ack = key_ack_q;
 
   // Key data, loaded only while the handshake is idle
   bpu_clock_gate u_data_gate (

@@ -21,23 +21,24 @@ module bpu_key_unit (
   logic [63:0] install_key;
   logic        capture_clk;
 
+  // The handshake state of the core side is not cleared by the core reset,
+  // so that a reset cannot make the core take one request twice: the
+  // synchronizer follows req_sent, which the key reset clears, and ack_core
+  // falls only when the request is seen low. A request that is not yet
+  // installed when the core reset comes is captured again after it.
   bpu_sync #(.RESET_VALUE(1'b0)) u_req_sync (
     .clk       (clk),
-    .rst_n_q   (rst_core),
+    .rst_n_q   (1'b1),
     .data      (req_sent),
     .data_sync (request_seen)
   );
 
-  assign capture = rst_core & request_seen & ~ack_core;
+  assign capture = rst_core & request_seen & ~ack_core & ~install_pending;
 
+  // The acknowledge rises at the edge that installs the key
   always_ff @(posedge clk) begin
-    if (!rst_core) begin
-      ack_core        <= 1'b0;
-      install_pending <= 1'b0;
-    end else begin
-      ack_core        <= request_seen;
-      install_pending <= capture;
-    end
+    ack_core        <= request_seen & (ack_core | rst_core & install_pending);
+    install_pending <= capture;
   end
 
   // The key-side registers feed only these, and the install follows one edge
