@@ -125,6 +125,7 @@ module bpu #(
 
   // Restart requests and queue
   logic [1:0]       request_valid;
+  logic [1:0]       request_cancel;
   logic [1:0][4:0]  request_id;
   logic [1:0]       request_path;
   logic [1:0]       request_live;
@@ -261,6 +262,7 @@ module bpu #(
     .loop_live         (loop_live),
     .kill_thread       (kill_thread),
     .request_valid     (request_valid),
+    .request_cancel    (request_cancel),
     .request_id        (request_id),
     .request_path      (request_path)
   );
@@ -414,6 +416,7 @@ module bpu #(
     .scan_en            (scan_en),
     .install_thread     (install_thread),
     .request_valid      (request_valid),
+    .request_cancel     (request_cancel),
     .request_id         (request_id),
     .request_live       (request_live),
     .packet_check       (packet_check),
@@ -445,6 +448,7 @@ module bpu #(
     .loop_va        (fetch_va),
     .alloc_id       (alloc_id),
     .request_valid  (request_valid),
+    .request_cancel (request_cancel),
     .request_id     (request_id),
     .request_path   (request_path),
     .request_live   (request_live),

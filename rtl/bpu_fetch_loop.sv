@@ -72,6 +72,7 @@ module bpu_fetch_loop
 
   // Restart requests, registered
   output logic [1:0]       request_valid,
+  output logic [1:0]       request_cancel,
   output logic [1:0][4:0]  request_id,
   output logic [1:0]       request_path
 );
@@ -302,7 +303,10 @@ module bpu_fetch_loop
     // its ovr_ transfer, cancels the override's request as one in the
     // override's own cycle does: the fetch target queue drops that transfer,
     // so the queue and the history stay as they were before the override.
-    assign request_valid[t] = request_q & ~(override_q & redirect_thread[t]);
+    // The redirect arrives late, so the cancel only selects between results
+    // computed with and without the request.
+    assign request_valid[t]  = request_q;
+    assign request_cancel[t] = override_q & redirect_thread[t];
     assign request_id[t]    = request_id_q;
 
     // The thread's stored address is the request's address in the cycle

@@ -20,6 +20,7 @@ module bpu_history
 
   // Restart requests
   input  logic [1:0]           request_valid,
+  input  logic [1:0]           request_cancel,
   input  logic [1:0][4:0]      request_id,
   input  logic [1:0]           request_path,
   input  logic [1:0]           request_live,
@@ -166,7 +167,7 @@ module bpu_history
   //----------------------------------------------------------------------------
   // Per-thread buffer, pointer and folds
   //----------------------------------------------------------------------------
-  pointer_t [1:0] pointer_next;
+  pointer_t [1:0] pointer_request;
   logic [1:0]     shifting;
 
   for (genvar t = 0; t < 2; t++) begin : g_thread
@@ -177,6 +178,10 @@ module bpu_history
     logic      write_bit;
     pointer_t  restored;
     pointer_t  write_position;
+    logic      cancel;
+    logic      shift_write;
+    pointer_t  shift_position;
+    pointer_t  pointer_next;
     logic      state_clk;
 
     // A block killed in the loop stage still shifts. Its kill is followed by
@@ -189,27 +194,40 @@ module bpu_history
     assign restored = advance(entry_pointer[{1'(t), request_id[t]}]);
 
     always_comb begin
-      pointer_next[t] = pointer[t];
-      write_position  = advance(pointer[t]);
-      write           = 1'b0;
-      write_bit       = loop_path;
+      pointer_request[t] = pointer[t];
+      write_position     = advance(pointer[t]);
+      write              = 1'b0;
+      write_bit          = loop_path;
       if (install_thread[t]) begin
-        pointer_next[t] = '0;
+        pointer_request[t] = '0;
       end else if (restore) begin
-        write_position  = request_live[t] ? restored : '0;
-        pointer_next[t] = write_position;
-        write           = 1'b1;
-        write_bit       = request_path[t];
+        write_position     = request_live[t] ? restored : '0;
+        pointer_request[t] = write_position;
+        write              = 1'b1;
+        write_bit          = request_path[t];
       end else if (shift) begin
-        pointer_next[t] = write_position;
-        write           = 1'b1;
+        pointer_request[t] = write_position;
+        write              = 1'b1;
+      end
+    end
+
+    // Without the request. A redirect that cancels it arrives late, so it
+    // only selects between the two results.
+    assign cancel         = request_cancel[t];
+    assign shift_position = advance(pointer[t]);
+    assign shift_write    = shift & ~install_thread[t];
+
+    always_comb begin
+      pointer_next = pointer_request[t];
+      if (cancel && !install_thread[t]) begin
+        pointer_next = shift ? shift_position : pointer[t];
       end
     end
 
     // Buffer words, written through a two-level decode of the position
     logic [31:0] low_select;
 
-    assign low_select = 32'd1 << write_position[4:0];
+    assign low_select = cancel ? 32'd1 << shift_position[4:0] : 32'd1 << write_position[4:0];
 
     for (genvar w = 0; w < WORDS; w++) begin : g_word
       localparam int LOW   = 32 * w;
@@ -217,12 +235,17 @@ module bpu_history
       logic [WIDTH-1:0] bits;
       logic             word_clk;
       logic             word_write;
+      logic             word_clear;
+      logic             word_bit;
 
-      assign word_write = write & (write_position[POINTER_BITS-1:5] == (POINTER_BITS - 5)'(w));
+      assign word_write = cancel ? shift_write & (shift_position[POINTER_BITS-1:5] == (POINTER_BITS - 5)'(w))
+                                 : write & (write_position[POINTER_BITS-1:5] == (POINTER_BITS - 5)'(w));
+      assign word_clear = cancel ? install_thread[t] : clear;
+      assign word_bit   = cancel ? loop_path : write_bit;
 
       bpu_clock_gate u_word_gate (
         .clk       (clk),
-        .enable    (~rst_core | clear | word_write),
+        .enable    (~rst_core | word_clear | word_write),
         .scan_en   (scan_en),
         .gated_clk (word_clk)
       );
@@ -232,8 +255,8 @@ module bpu_history
           if (!rst_core) begin
             bits[i] <= 1'b0;
           end else if (word_write && low_select[i]) begin
-            bits[i] <= write_bit;
-          end else if (clear) begin
+            bits[i] <= word_bit;
+          end else if (word_clear) begin
             bits[i] <= 1'b0;
           end
         end
@@ -250,7 +273,7 @@ module bpu_history
 
     bpu_clock_gate u_state_gate (
       .clk       (clk),
-      .enable    (~rst_core | install_thread[t] | restore | shift | rebuild_load[t]),
+      .enable    (~rst_core | install_thread[t] | restore & ~cancel | shift | rebuild_load[t]),
       .scan_en   (scan_en),
       .gated_clk (state_clk)
     );
@@ -262,7 +285,7 @@ module bpu_history
         fold7_q   <= '0;
         fold9_q   <= '0;
       end else begin
-        pointer_q <= pointer_next[t];
+        pointer_q <= pointer_next;
         if (shift) begin
           recent_q <= {recent_q[62:0], loop_path};
           fold7_q  <= {fold7_q[5:0], fold7_q[6]} ^ 7'(loop_path)
@@ -307,7 +330,7 @@ module bpu_history
     );
 
     always_ff @(posedge entry_clk) begin
-      pointer_q <= pointer_next[e / 32];
+      pointer_q <= pointer_request[e / 32];
       restart_q <= loop_restart;
     end
 

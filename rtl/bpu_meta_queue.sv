@@ -9,6 +9,7 @@ module bpu_meta_queue (
 
   // Restart requests, registered
   input  logic [1:0]      request_valid,
+  input  logic [1:0]      request_cancel,
   input  logic [1:0][4:0] request_id,
   output logic [1:0]      request_live,
 
@@ -46,6 +47,9 @@ module bpu_meta_queue (
   for (genvar t = 0; t < 2; t++) begin : g_thread
     logic [4:0] request_offset;
     logic [4:0] packet_offset;
+    logic       packet_live_cut;
+    logic [4:0] uncut_offset;
+    logic       packet_live_uncut;
     logic [5:0] head_cut;
     logic [5:0] live_cut;
     logic       allocate;
@@ -66,9 +70,17 @@ module bpu_meta_queue (
     assign tail_cut[t] = request_live[t] ? head[t] + {1'b0, request_offset} + 6'd1 : tail[t];
     assign live_cut    = tail_cut[t] - head_cut;
 
-    assign packet_offset         = packet_id - head_cut[4:0];
-    assign packet_thread_live[t] = packet_check & (packet_tid == 1'(t)) & ~install_thread[t]
-                                 & ({1'b0, packet_offset} < live_cut);
+    assign packet_offset   = packet_id - head_cut[4:0];
+    assign packet_live_cut = packet_check & (packet_tid == 1'(t)) & ~install_thread[t]
+                           & ({1'b0, packet_offset} < live_cut);
+
+    // The same check without the cut, taken when a redirect cancels the
+    // request late in the cycle
+    assign uncut_offset      = packet_id - head[t][4:0];
+    assign packet_live_uncut = packet_check & (packet_tid == 1'(t)) & ~install_thread[t]
+                             & ({1'b0, uncut_offset} < live_count[t]);
+
+    assign packet_thread_live[t] = request_cancel[t] ? packet_live_uncut : packet_live_cut;
 
     // The redirect's kill is taken from the ports here. The kill needs no
     // core reset term, because the reset clears the tail anyway.
@@ -81,7 +93,11 @@ module bpu_meta_queue (
       end else if (install_thread[t]) begin
         head_q <= tail[t];
       end else begin
-        head_q <= packet_thread_live[t] ? head_cut + {1'b0, packet_offset} : head_cut;
+        if (request_cancel[t]) begin
+          head_q <= packet_live_uncut ? head[t] + {1'b0, uncut_offset} : head[t];
+        end else begin
+          head_q <= packet_live_cut ? head_cut + {1'b0, packet_offset} : head_cut;
+        end
       end
     end
 
@@ -104,7 +120,7 @@ module bpu_meta_queue (
     );
 
     always_ff @(posedge kept_clk) begin
-      tail_kept_q <= rst_core ? tail_cut[t] : '0;
+      tail_kept_q <= !rst_core ? '0 : request_cancel[t] ? tail[t] : tail_cut[t];
     end
 
     always_ff @(posedge allocated_clk) begin
