@@ -181,7 +181,11 @@ module bpu_history
     logic      cancel;
     logic      shift_write;
     pointer_t  shift_position;
+    pointer_t  pointer_shift;
     pointer_t  pointer_next;
+    logic      request_state;
+    logic      shift_state;
+    logic      state_enable;
     logic      state_clk;
 
     // A block killed in the loop stage still shifts. Its kill is followed by
@@ -216,50 +220,66 @@ module bpu_history
     assign cancel         = request_cancel[t];
     assign shift_position = advance(pointer[t]);
     assign shift_write    = shift & ~install_thread[t];
+    assign pointer_shift  = install_thread[t] ? '0 : shift ? shift_position : pointer[t];
 
-    always_comb begin
-      pointer_next = pointer_request[t];
-      if (cancel && !install_thread[t]) begin
-        pointer_next = shift ? shift_position : pointer[t];
-      end
-    end
+    assign request_state = ~rst_core | install_thread[t] | restore | shift | rebuild_load[t];
+    assign shift_state   = ~rst_core | install_thread[t] | shift | rebuild_load[t];
+
+    bpu_late_select #(.WIDTH(POINTER_BITS + 1)) u_state_select (
+      .select (cancel),
+      .first  ({request_state, pointer_request[t]}),
+      .second ({shift_state, pointer_shift}),
+      .result ({state_enable, pointer_next})
+    );
 
     // Buffer words, written through a two-level decode of the position
     logic [31:0] low_select;
+    logic [31:0] shift_select;
 
-    assign low_select = cancel ? 32'd1 << shift_position[4:0] : 32'd1 << write_position[4:0];
+    assign low_select   = 32'd1 << write_position[4:0];
+    assign shift_select = 32'd1 << shift_position[4:0];
 
     for (genvar w = 0; w < WORDS; w++) begin : g_word
       localparam int LOW   = 32 * w;
       localparam int WIDTH = (SIZE - LOW < 32) ? SIZE - LOW : 32;
       logic [WIDTH-1:0] bits;
+      logic [WIDTH-1:0] request_bits;
+      logic [WIDTH-1:0] shift_bits;
+      logic [WIDTH-1:0] next_bits;
+      logic             request_write;
+      logic             shift_word_write;
+      logic             request_enable;
+      logic             shift_enable;
+      logic             word_enable;
       logic             word_clk;
-      logic             word_write;
-      logic             word_clear;
-      logic             word_bit;
 
-      assign word_write = cancel ? shift_write & (shift_position[POINTER_BITS-1:5] == (POINTER_BITS - 5)'(w))
-                                 : write & (write_position[POINTER_BITS-1:5] == (POINTER_BITS - 5)'(w));
-      assign word_clear = cancel ? install_thread[t] : clear;
-      assign word_bit   = cancel ? loop_path : write_bit;
+      assign request_write    = write & (write_position[POINTER_BITS-1:5] == (POINTER_BITS - 5)'(w));
+      assign shift_word_write = shift_write & (shift_position[POINTER_BITS-1:5] == (POINTER_BITS - 5)'(w));
+      assign request_enable   = ~rst_core | clear | request_write;
+      assign shift_enable     = ~rst_core | install_thread[t] | shift_word_write;
+
+      for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+        assign request_bits[i] = rst_core & ((request_write & low_select[i]) ? write_bit : ~clear & bits[i]);
+        assign shift_bits[i]   = rst_core & ((shift_word_write & shift_select[i]) ? loop_path
+                                                                                  : ~install_thread[t] & bits[i]);
+      end
+
+      bpu_late_select #(.WIDTH(WIDTH + 1)) u_word_select (
+        .select (cancel),
+        .first  ({request_enable, request_bits}),
+        .second ({shift_enable, shift_bits}),
+        .result ({word_enable, next_bits})
+      );
 
       bpu_clock_gate u_word_gate (
         .clk       (clk),
-        .enable    (~rst_core | word_clear | word_write),
+        .enable    (word_enable),
         .scan_en   (scan_en),
         .gated_clk (word_clk)
       );
 
       always_ff @(posedge word_clk) begin
-        for (int i = 0; i < WIDTH; i++) begin
-          if (!rst_core) begin
-            bits[i] <= 1'b0;
-          end else if (word_write && low_select[i]) begin
-            bits[i] <= word_bit;
-          end else if (word_clear) begin
-            bits[i] <= 1'b0;
-          end
-        end
+        bits <= next_bits;
       end
 
       assign buffer[t][LOW +: WIDTH] = bits;
@@ -273,7 +293,7 @@ module bpu_history
 
     bpu_clock_gate u_state_gate (
       .clk       (clk),
-      .enable    (~rst_core | install_thread[t] | restore & ~cancel | shift | rebuild_load[t]),
+      .enable    (state_enable),
       .scan_en   (scan_en),
       .gated_clk (state_clk)
     );

@@ -50,6 +50,10 @@ module bpu_meta_queue (
     logic       packet_live_cut;
     logic [4:0] uncut_offset;
     logic       packet_live_uncut;
+    logic [5:0] head_next_cut;
+    logic [5:0] head_next_uncut;
+    logic [5:0] head_next;
+    logic [5:0] tail_kept;
     logic [5:0] head_cut;
     logic [5:0] live_cut;
     logic       allocate;
@@ -80,7 +84,15 @@ module bpu_meta_queue (
     assign packet_live_uncut = packet_check & (packet_tid == 1'(t)) & ~install_thread[t]
                              & ({1'b0, uncut_offset} < live_count[t]);
 
-    assign packet_thread_live[t] = request_cancel[t] ? packet_live_uncut : packet_live_cut;
+    assign head_next_cut   = packet_live_cut ? head_cut + {1'b0, packet_offset} : head_cut;
+    assign head_next_uncut = packet_live_uncut ? head[t] + {1'b0, uncut_offset} : head[t];
+
+    bpu_late_select #(.WIDTH(13)) u_cancel_select (
+      .select (request_cancel[t]),
+      .first  ({packet_live_cut, head_next_cut, tail_cut[t]}),
+      .second ({packet_live_uncut, head_next_uncut, tail[t]}),
+      .result ({packet_thread_live[t], head_next, tail_kept})
+    );
 
     // The redirect's kill is taken from the ports here. The kill needs no
     // core reset term, because the reset clears the tail anyway.
@@ -93,11 +105,7 @@ module bpu_meta_queue (
       end else if (install_thread[t]) begin
         head_q <= tail[t];
       end else begin
-        if (request_cancel[t]) begin
-          head_q <= packet_live_uncut ? head[t] + {1'b0, uncut_offset} : head[t];
-        end else begin
-          head_q <= packet_live_cut ? head_cut + {1'b0, packet_offset} : head_cut;
-        end
+        head_q <= head_next;
       end
     end
 
@@ -120,7 +128,7 @@ module bpu_meta_queue (
     );
 
     always_ff @(posedge kept_clk) begin
-      tail_kept_q <= !rst_core ? '0 : request_cancel[t] ? tail[t] : tail_cut[t];
+      tail_kept_q <= rst_core ? tail_kept : '0;
     end
 
     always_ff @(posedge allocated_clk) begin
