@@ -271,11 +271,13 @@ Reset          Clock        While in reset                                   Aft
 =============  ===========  ===============================================  ===============================================
 ``rst_n``      ``clk``      ``upd_ready``, ``fetch_valid``, ``pred_valid``   both keys invalid. A 256-cycle table sweep
                             and ``ovr_valid`` low, redirects ignored, no     follows, with no block issued and
-                            key installed. A key request is held and         ``upd_ready`` low, while key installs and
-                            ``key_ack`` waits for the core                   redirects are taken
-``key_rst_n``  ``key_clk``  ``key_ack`` low, no request accepted, a          installed keys kept, the core unaffected. A
-                            request in flight dropped                        request is accepted once the core's
-                                                                             acknowledge of any earlier one is seen low
+                            key installed. A key request not yet installed   ``upd_ready`` low, while key installs and
+                            is held, and ``key_ack`` waits for its install   redirects are taken
+``key_rst_n``  ``key_clk``  ``key_ack`` low after the first cycle, no        installed keys kept, the core unaffected. A
+                            request accepted, a request in flight dropped    dropped request may still be installed,
+                                                                             without ``key_ack``. A request is accepted
+                                                                             once the core's acknowledge of any earlier
+                                                                             one is seen low
 =============  ===========  ===============================================  ===============================================
 
 The outcome of each reset in mid-traffic is given in the Conness-BPU
@@ -284,16 +286,22 @@ specification, Table 2.1.
 5.2 Order
 ---------
 
-At power-up both resets must be asserted, each with its clock running,
-because the handshake registers of each domain are defined only by the reset
-of that domain. They may be released in either order, since a key request raised while
-the core is in reset is held and installed in the first cycles after the core
-reset ends. A thread then starts in the following order.
+At power-up both resets must be asserted, each with its clock running. The
+core side of the key handshake has no reset of its own and follows
+``req_sent``, which the key reset clears, so ``rst_n`` must be low at the
+first three ``clk`` edges after the second ``key_clk`` edge at which
+``key_rst_n`` is low. The resets may then be released in either order, since
+a key request raised while the core is in reset is held and installed in the
+first cycles after the core reset ends. A thread then starts in the following
+order.
 
 1. Both resets are released.
-2. The key manager installs the key of each thread. This is needed after every
-   core reset, because a core reset clears both keys.
-3. After ``key_ack`` has risen for a thread's key, the back end sends that
+2. The key manager installs the key of each thread, with a request raised
+   after ``rst_n`` went low. This is needed after every core reset, because a
+   core reset clears both keys. A request already raised when ``rst_n`` falls
+   completes as usual, but its key may have been installed before the reset
+   and cleared by it (Conness-BPU interface, Section 2.4).
+3. After ``key_ack`` has risen for that request, the back end sends the
    thread's starting redirect (Section 6).
 4. The thread predicts once the table sweep has ended.
 
@@ -303,9 +311,8 @@ reset ends. A thread then starts in the following order.
 A thread predicts only with a valid key and a fetch address. An install
 clears the fetch address of its thread, so the back end sends a thread's
 starting redirect only after ``key_ack`` has risen for the new key, after a
-core reset as after a rekey (Conness-BPU interface, Section 4). A rekey is
-requested only after the thread's back end has drained. The outcome of each
-order is given in the following table.
+core reset as after a rekey (Conness-BPU interface, Section 4). The outcome
+of each order is given in the following table.
 
 ====================================  ===================================================
 Redirect of the thread                Outcome
@@ -316,12 +323,20 @@ in the cycle of the install           the install wins and the redirect is lost
 after ``key_ack`` has risen           the thread starts with its history cleared
 ====================================  ===================================================
 
-``key_ack`` rises at least one ``key_clk`` period after the core captures the
-key, and the install takes effect at the next ``clk`` edge after the capture.
-The key is therefore in place once ``key_ack`` is seen. ``key_ack`` is on
-``key_clk``, and the path that tells the back end passes a synchronizer
-outside the block. This is case S2 of the Conness-BPU design review, and the bench run
-``rekey`` covers both orders.
+The key manager follows the handshake of the Conness-BPU interface,
+Section 2.4, and the following rules.
+
+- It requests a rekey of a thread only after the thread's back end has
+  drained, that is, when the back end holds no block of the thread and every
+  training packet of the thread has been taken.
+- After a core reset it installs the key of each thread again (Section 5.2).
+
+``key_ack`` for a request rises only after the core has installed that
+request's key, and more than two ``key_clk`` periods after the install. The
+key is therefore in place once ``key_ack`` is seen, unless a core reset has
+cleared it since. ``key_ack`` is on ``key_clk``, and the path that tells the
+back end passes a synchronizer outside the block. This is case S2 of the
+Conness-BPU design review, and the bench run ``rekey`` covers both orders.
 
 7. Scan
 =======

@@ -54,7 +54,7 @@ Port               Dir   Bits   Meaning
 ``redir_valid``    in    1      a redirect
 ``redir_tid``      in    1      its thread
 ``redir_ckpt``     in    5      queue id of the block that holds the redirecting branch
-``redir_va``       in    48     the new fetch address
+``redir_va``       in    48     the new fetch address, bits 1:0 must be 0
 ``upd_valid``      in    1      a packet is offered
 ``upd_ready``      out   1      a packet is taken at the next edge
 ``upd_data``       in    128    the packet (specification, Section 8.1)
@@ -117,8 +117,11 @@ core is not in reset. It loads the thread's fetch address, whether or not the
 thread has a key. The blocks of the thread that were issued before it are
 killed at the next edge. A ``pred_`` or ``ovr_`` transfer of the thread in the
 redirect's own cycle still takes place, and the fetch target queue must drop
-it. From the next cycle on, no ``pred_`` or ``ovr_`` transfer of the thread
-names a block issued before the redirect.
+it. For an ``ovr_`` transfer the redirect also cancels the override's queue
+cut and history repair, so every block that the fetch target queue keeps stays
+live for the redirect and for training (specification, Section 7.3). From the
+next cycle on, no ``pred_`` or ``ovr_`` transfer of the thread names a block
+issued before the redirect.
 
 2.3 Update channel
 ------------------
@@ -133,7 +136,8 @@ the specification.
 
 The key manager raises ``key_req`` with ``key_tid`` and ``key_data`` stable,
 and holds them until ``key_ack`` rises. It then lowers ``key_req`` and waits
-for ``key_ack`` to fall before the next request.
+for ``key_ack`` to fall before the next request. ``key_clk`` may stop while
+``key_req`` and ``key_ack`` are both low.
 
 The key-side registers are listed in the following table.
 
@@ -145,25 +149,55 @@ Register           Reset    Next value at each ``key_clk`` edge
 ``key_tid_q``      none     ``key_tid`` when a request is accepted
 ``req_sent``       0        1 when accepted, 0 when ``key_req`` is low
 ``ack_sync[1:0]``  ``11``   ``{ack_sync[0], ack_core}`` (two-flop synchronizer)
+``key_ack``        0        1 when the next value of ``req_sent`` and ``ack_sync[1]`` are 1
 =================  =======  ================================================================
 
-A request is *accepted* at a ``key_clk`` edge when ``rst_key``, ``key_req``
-are high and ``req_sent`` and ``ack_sync[1]`` are low. The output is
-``key_ack = rst_key & req_sent & ack_sync[1]``. The data registers change only
-at acceptance, while the handshake is idle, so the core reads them only while
-they are stable.
+A request is *accepted* at a ``key_clk`` edge when ``rst_key`` and
+``key_req`` are high and ``req_sent`` and ``ack_sync[1]`` are low. ``key_ack``
+is driven from its own flop, so it cannot pulse. It rises at the edge after
+the one at which ``ack_sync[1]`` rises, and falls together with ``req_sent``
+at the edge that samples ``key_req`` low.
 
-On the core side ``req_sync[1:0]`` synchronizes ``req_sent`` (reset 0). At a
-``clk`` edge where ``req_sync[1]`` is high, ``ack_core`` is low and the core is
-not in reset, ``key_tid_q`` and ``key_data_q`` are captured into core
-registers and ``ack_core`` rises. The key is installed for the captured thread
-at the next edge, so the key-side registers reach only those capture
-registers. ``ack_core`` falls at the edge after ``req_sync[1]`` is seen low.
+The core-side registers are listed in the following table. None of them has
+a reset of its own. A capture is made in a cycle in which the core is not in
+reset, ``req_sync[1]`` is high and ``ack_core`` and ``install_pending`` are
+low.
 
-A key reset drops ``req_sent`` and sets ``ack_sync`` to ``11``, so no request
-is accepted until the core's acknowledge of any earlier request has been seen
-low. A core reset clears ``req_sync`` and ``ack_core``. A request that is still
-raised is then installed in the first cycles after the core reset ends.
+=====================  ================================================================
+Register               Next value at each ``clk`` edge
+=====================  ================================================================
+``req_sync[1:0]``      ``{req_sync[0], req_sent}`` (two-flop synchronizer)
+``install_pending``    1 when a capture is made, else 0
+``install_tid``        ``key_tid_q`` when a capture is made
+``install_key``        ``key_data_q`` when a capture is made
+``ack_core``           ``req_sync[1] & (ack_core | rst_core & install_pending)``
+=====================  ================================================================
+
+The key is installed for ``install_tid`` at the edge after the capture,
+unless the core is in reset in the cycle between, so the key-side registers
+reach only the capture registers. ``ack_core`` rises at the edge that installs
+the key and falls at the edge after ``req_sync[1]`` is seen low. ``key_ack``
+for a request therefore rises only after that request's key has been
+installed, at the third ``key_clk`` edge after the install at the earliest.
+
+``key_data_q`` and ``key_tid_q`` change only at acceptance. Acceptance needs
+``req_sent`` and ``ack_sync[1]`` low, so it comes after the core has seen the
+previous request low and lowered ``ack_core``, or, after a key reset, at
+least three ``key_clk`` edges after ``req_sent`` fell. The core reads them only
+at a capture, while ``req_sync[1]`` is high and before the request is
+acknowledged. Every capture therefore comes more than two ``clk`` periods
+after the data registers last changed.
+
+A key reset drops ``req_sent``, clears ``key_ack`` and sets ``ack_sync`` to
+``11``, so no request is accepted until the core's acknowledge of any earlier
+request has been seen low. A core reset does not reset ``req_sync`` or
+``ack_core``, and since no capture is made in reset, ``install_pending`` falls
+at the end of its first cycle. A request whose key was captured but not yet
+installed is captured again after the reset, then installed and acknowledged.
+A request whose key was installed before the reset is acknowledged as usual,
+although the reset has cleared the key. A request raised while the core is in
+reset is installed in the first cycles after the reset ends. A core reset
+never makes the core install one request twice.
 
 3. Ordering where requests meet
 ===============================
@@ -176,6 +210,9 @@ Requests that meet                            Outcome
 ============================================  =====================================================================================
 redirect and override of one thread, one      the redirect wins. The override neither fires nor shows on ``ovr_``
 cycle
+redirect of a thread in the cycle of an       the ``ovr_`` transfer takes place and the fetch target queue drops it. The
+``ovr_`` transfer of that thread              override's queue cut, history restore and rebuild are cancelled, and the redirect's
+                                              repair acts one cycle later (specification, Section 7.3)
 redirect or override against the loop's own   the redirect, then the override, then the loop's address (specification, Section 5.2)
 next address
 redirect or override of one thread and        both proceed. Their history rebuilds run one cycle apart, thread 0 first
@@ -185,8 +222,11 @@ override of a block still in the skid buffer  the buffered block is rewritten an
 override of a block delivered at that edge    ``ovr_`` carries it in the next cycle
 update against predictions on one macro       the update owns two edges, the loop issues no block at them, no override is delayed
 two updates on one row                        in packet order. The second rereads the row after the first has rewritten it
-update and prediction on the choice table     the update writes at its edge, a read in the same cycle gets the old counter
-install of a key against updates in flight    a packet of the thread in stages U1 to U3 is dropped, a scheduled one completes
+update and prediction on the choice table     a packet taken at edge ``p`` writes at edge ``p+5``, and a block issued at that edge
+                                              or later predicts from the new counter
+install of a key against updates in flight    a packet of the thread in stages U1 to U3 is dropped, a scheduled one completes.
+                                              The install's reset of the choice table wins over a training update at the same
+                                              edge
 install of a key against a redirect           the install wins and the redirect is lost (Section 4)
 redirect naming a live entry                  the history is repaired from the entry, younger entries are freed
 redirect naming a trained entry               the entry stays live after its own training, so this is the live case
@@ -194,7 +234,8 @@ redirect naming a free entry                  the thread restarts with its histo
 packet naming a free entry                    dropped
 packet and redirect of one thread, one cycle  the queue is cut by the redirect first, then the packet is checked against it
 core reset alone                              every core port is idle during reset, keys invalid afterwards, 256-cycle sweep
-key reset alone                               ``key_ack`` low during reset, installed keys kept, core unaffected
+key reset alone                               ``key_ack`` low from the end of the first reset cycle, installed keys kept, core
+                                              unaffected
 ============================================  =====================================================================================
 
 4. Integration notes
@@ -202,10 +243,12 @@ key reset alone                               ``key_ack`` low during reset, inst
 
 The following rules bind the neighbours of the block.
 
-- After a core reset the key manager installs the key of each thread again. A
-  thread predicts only with a valid key.
+- After a core reset the key manager installs the key of each thread again,
+  with requests raised after ``rst_n`` has gone low. A thread predicts only
+  with a valid key.
 - The key manager requests a rekey only after the thread's back end has
-  drained.
+  drained, that is, when the back end holds no block of the thread and every
+  training packet of the thread has been taken.
 - A thread's starting redirect, after a core reset as after a rekey, is sent
   only after ``key_ack`` has risen for its new key. An install clears the
   thread's fetch address, so a redirect sent before it is lost and the thread

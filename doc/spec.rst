@@ -42,10 +42,10 @@ The design has one parameter.
 ============  =========  =======  ==========================================
 Name          Range      Value    Meaning
 ============  =========  =======  ==========================================
-``HIST_LEN``  192..320   256      history bits kept for each thread
+``HIST_LEN``  192..320   192      history bits kept for each thread
 ============  =========  =======  ==========================================
 
-The value is chosen in Section 12.
+The value is chosen in Section 14.
 
 1.2 Notation
 ------------
@@ -89,25 +89,31 @@ port of the domain is fully functional in that cycle.
 
 While the core domain is in reset, ``upd_ready`` is low, ``fetch_valid``,
 ``pred_valid`` and ``ovr_valid`` are low, redirects are ignored and no key is
-installed. While the key domain is in reset, ``key_ack`` is low and no request
-is accepted.
+installed. While the key domain is in reset no request is accepted, and
+``key_ack`` falls at the edge that ends the first cycle in reset.
 
 A core reset clears both keys and their valid bits, every queue, history,
-pipeline stage, the choice table and the configuration, and then starts the
-table initialization of Section 2.3. A key reset alone clears only the key
-port. The installed keys stay, a request in flight on the key side is
-abandoned, and a key already installed by the core stays installed. Table 2.1
-gives the outcome of each reset in mid-traffic.
+pipeline stage, the choice table, the allocation counts and the
+configuration, resets each bank's BTB victim way to way 0 and the queue
+pointers ``head`` and ``tail`` to 0, and then starts the table initialization
+of Section 2.3. A key reset alone clears only the key port. The installed keys
+stay, a request in flight on the key side is abandoned, and a key already
+installed by the core stays installed. Table 2.1 gives the outcome of each
+reset in mid-traffic.
 
 Table 2.1 lists what each reset does when it arrives in mid-traffic.
 
-======================  ===================================================  ===========================================
-Event                   Core domain                                          Key domain
-======================  ===================================================  ===========================================
-``rst_n`` alone         all state cleared, keys invalid, tables swept        request held, ``key_ack`` waits for core
-``key_rst_n`` alone     unchanged; an install in progress completes          request dropped, data register kept
-both                    as ``rst_n`` alone                                    as ``key_rst_n`` alone
-======================  ===================================================  ===========================================
+======================  ======================================================  ==============================================
+Event                   Core domain                                             Key domain
+======================  ======================================================  ==============================================
+``rst_n`` alone         all state cleared, keys invalid, tables swept.          request held. ``key_ack`` rises once its key
+                        ``req_sync`` and ``ack_core`` are not reset. A key      is installed, before the reset or after it
+                        captured but not yet installed is captured again
+                        after the reset
+``key_rst_n`` alone     unchanged. A request accepted before the reset may      request dropped without ``key_ack``, data
+                        still be installed                                      register kept
+both                    as ``rst_n`` alone                                      as ``key_rst_n`` alone
+======================  ======================================================  ==============================================
 
 After a core reset nothing is predicted until the key manager has installed
 the key of a thread and the back end has sent that thread a redirect (Section
@@ -289,6 +295,9 @@ Bits      Field        Meaning
 1:0       provider     0: base, 1 to 3: tagged table 1 to 3
 ========  ===========  =========================================================
 
+The provider and provider counter fields are 0 in every slot that the BTB
+does not mark as a conditional branch.
+
 The buffer pointer after the block and a restart flag are kept in flops for
 each of the 64 entries, because they are needed in the redirect and training
 pipelines before the register file could be read.
@@ -412,7 +421,7 @@ Register           Meaning
 ``next_va``        the thread's stored next address
 ``restart``        the next block of the thread is a restart block
 ``repairing``      the thread waits for its history repair
-``head, tail``     6-bit queue pointers, ``live_count = tail - head``
+``head, tail``     6-bit queue pointers, reset to 0, ``live_count = tail - head``
 =================  ==================================================================
 
 6.3 Kills
@@ -448,7 +457,8 @@ and at the same edge clears ``fetch_ok[t]``, ``restart[t]`` and
 ``repairing[t]``, frees every queue entry of ``t`` (``head = tail``), clears
 the history of ``t``, kills the blocks of ``t`` (Table 6.3), cancels a repair
 of ``t`` in progress and resets every choice counter to ``2'b01``, because the
-choice table is shared by both threads. SRAM contents stay, and the new key
+choice table is shared by both threads. This reset wins over a training update
+of the choice table at the same edge. SRAM contents stay, and the new key
 makes them unreachable. The next redirect of ``t`` starts the thread again.
 
 7.2 History
@@ -476,10 +486,14 @@ Each thread also keeps the folds ``F(L_n, 7)`` and ``F(L_n, 9)`` for
 --------------------------------
 
 A redirect or a fired override is a *restart request* ``(t, X, va)``, where
-``X`` is ``redir_ckpt`` or the overridden block's id. A redirect and an
-override of the same thread in the same cycle leave only the redirect, and an
-install for the thread at the next edge drops both. Each request is registered
-at the edge after its cycle, say ``r``. In cycle ``r``:
+``X`` is ``redir_ckpt`` or the overridden block's id. Each request is
+registered at the edge after its cycle, say ``r``, and an install for the
+thread at edge ``r`` drops it. A redirect and an override of the same thread
+in the same cycle leave only the redirect. A redirect of the thread in cycle
+``r`` of an override's request, which is the cycle of the ``ovr_`` transfer
+when the block has been delivered, cancels that request as well. Its queue
+cut, history restore and rebuild do not take place, and the redirect's own
+request acts one cycle later. In cycle ``r``:
 
 - ``X`` is *live* when ``(X - head[4:0]) mod 32 < live_count``.
 - At edge ``r+1`` the queue is cut: if ``X`` is live, ``tail`` becomes the
@@ -487,10 +501,11 @@ at the edge after its cycle, say ``r``. In cycle ``r``:
 - At edge ``r+1`` the history is restored: if ``X`` is live, its pointer is
   restored and ``pb(va)`` is written after it. Otherwise the buffer is cleared
   and ``pb(va)`` becomes its only bit.
-- The folds are rebuilt from the buffer in cycles ``r+1`` and ``r+2`` and load
-  at edge ``r+3``, when ``repairing[t]`` clears. One thread is rebuilt at a
-  time, thread 0 first when both start in one cycle, and the other follows one
-  cycle later.
+- The folds are rebuilt from the buffer. One rebuild starts per cycle. A
+  thread is eligible from the cycle after its latest request until its
+  rebuild starts, and thread 0 starts first when both are eligible. The folds
+  load at the second edge after the start, when ``repairing[t]`` clears, so at
+  edge ``r+3`` for a rebuild that starts in cycle ``r+1``.
 
 A request sets ``restart[t]``, ``fetch_ok[t]`` and ``repairing[t]`` at edge
 ``r``. The restart block is issued as soon as its thread is selected, as
@@ -574,9 +589,9 @@ in cycle ``p+2``. A rekey of
 ``t`` at edges ``p+1`` to ``p+3`` drops the packet.
 
 For each slot ``s`` of the conditional mask the outcome ``o`` is 1 when the
-packet's taken slot is ``s``. With the metadata of ``s`` the prediction was
-``pred = provider counter >= 4`` with a provider, else
-``base counter >= 2``.
+packet's taken bit is set and its taken slot is ``s``. With the metadata of
+``s`` the prediction was ``pred = provider counter >= 4`` with a provider,
+else ``base counter >= 2``.
 
 The rows that change are decided from the packet and the metadata alone:
 
@@ -594,10 +609,12 @@ The rows that change are decided from the packet and the metadata alone:
   below 3, table ``n = provider + 1`` is chosen if enabled. Its allocation
   count is compared with its threshold: if the count is at least the
   threshold, row ``n`` is rewritten with an allocation and the count clears.
-  Otherwise the count increments. At the merge the first entry with a useful
-  bit of zero (after the row flag) is replaced by slot ``s``, the table's tag,
-  a counter of 4 if ``o`` else 3 and useful 0. If there is none, the row is
-  written back unchanged except for the flag.
+  Otherwise the count increments. At the merge the victim is the first entry
+  whose useful bit is zero in the reread row after the flag, before this
+  packet's provider updates. It is replaced by slot ``s``, the table's tag, a
+  counter of 4 if ``o`` else 3 and useful 0, even if a provider update falls
+  on it. If there is none, the row is written back unchanged except for the
+  flag.
 - BTB: with the taken and write-BTB bits, the entry of the taken slot is
   written in bank ``slot[2]``: into the way that is valid with an equal tag
   and slot, else an invalid way (way 0 first), else the bank's victim way,
@@ -626,8 +643,11 @@ one issued at ``p+6`` at ``p+7``, so no override is delayed.
 One block is issued per cycle while a thread is ready, less the two edges
 reserved by each packet that rewrites a row. The workload run of the testbench
 prints ``FIGURE cycles``, ``FIGURE predictions`` (blocks issued),
-``FIGURE row_rewrites`` and ``FIGURE updates`` over its measured window, and
-the locked goals hold ``cycles - predictions - 2 x row_rewrites <= 0`` and
+``FIGURE row_rewrites`` and ``FIGURE updates`` over its measured window.
+``row_rewrites`` counts the table rows that training rewrites, each BTB,
+biased, tagged or indirect row once, as the hand-off sheet counts "two slots
+per row that training rewrites". The locked goals hold
+``cycles - predictions - 2 x row_rewrites <= 0`` and
 ``cycles - 2 x updates <= 1``.
 
 9. Timing budgets
