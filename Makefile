@@ -249,12 +249,24 @@ targets: $(RESULTS)/3_3_place_gp.odb
 targets-self-test: $(RESULTS)/3_3_place_gp.odb
 	$(PYTHON) scripts/check_targets.py --results $(RESULTS) --placed $(RESULTS)/3_3_place_gp.odb --self-test
 
+# key_ack meets a two-flop synchronizer on another clock, so it must come
+# from a flop through buffers and inverters only. The check has no
+# prerequisites, so that it never starts a stage and fails without a netlist.
+KEY_ACK_NETLISTS ?= $(RESULTS)/1_2_yosys.v
+
+.PHONY: check-key-ack check-key-ack-self-test
+check-key-ack:
+	$(PYTHON) scripts/check_key_ack.py $(KEY_ACK_NETLISTS)
+
+check-key-ack-self-test:
+	$(PYTHON) scripts/check_key_ack.py --self-test
+
 # Landing checks. The function checks run beside the flow, the checks on
 # the placed database run side by side once it is built, and every step
 # runs whatever the others give, so one log shows every miss. The placed
 # database is taken as built (-o), since side-by-side makes that each
 # checked the stamps of every stage raced on their files.
-CI_PLACED_STEPS := early targets targets-self-test ci-flow-self-test
+CI_PLACED_STEPS := early targets targets-self-test ci-flow-self-test check-key-ack check-key-ack-self-test
 
 .PHONY: ci
 ci:
@@ -523,10 +535,12 @@ signoff-checks:
 	$(MAKE) --no-print-directory check-own > $(CHECKS_LOG) 2>&1 || status=1; \
 	$(MAKE) --no-print-directory targets >> $(CHECKS_LOG) 2>&1 || status=1; \
 	$(MAKE) --no-print-directory trunk-escapes >> $(CHECKS_LOG) 2>&1 || status=1; \
+	$(MAKE) --no-print-directory check-key-ack KEY_ACK_NETLISTS="$(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.v" \
+		>> $(CHECKS_LOG) 2>&1 || status=1; \
 	echo "=== sign-off ($(SIGNOFF_LOG))"; \
 	grep -E "^(FAIL|ERROR|OPEN)|SIGNOFF" $(SIGNOFF_LOG) || true; \
 	echo "=== own checks ($(CHECKS_LOG))"; \
-	grep -E "FAIL|own checks:|targets" $(CHECKS_LOG) || true; \
+	grep -E "FAIL|own checks:|targets|key ack" $(CHECKS_LOG) || true; \
 	exit $$status
 
 .PHONY: clean-flow
