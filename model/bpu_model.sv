@@ -147,24 +147,28 @@ module bpu_model #(
   logic [1:0]  ack_sync;
   logic        ack_core;
 
-  always_ff @(posedge key_clk) begin
+  always_ff @(posedge key_clk) begin : key_port
+    logic accept;
+    logic sent_next;
+
+    accept    = rst_key && key_req && !req_sent && !ack_sync[1];
+    sent_next = accept || (req_sent && key_req);
+
     rst_key <= key_rst_n;
     if (!rst_key) begin
       req_sent <= 1'b0;
       ack_sync <= 2'b11;
+      key_ack  <= 1'b0;
     end else begin
       ack_sync <= {ack_sync[0], ack_core};
-      if (key_req && !req_sent && !ack_sync[1]) begin
-        req_sent   <= 1'b1;
+      req_sent <= sent_next;
+      key_ack  <= sent_next && ack_sync[1];
+      if (accept) begin
         key_data_q <= key_data;
         key_tid_q  <= key_tid;
-      end else if (!key_req) begin
-        req_sent <= 1'b0;
       end
     end
   end
-
-  assign key_ack = rst_key & req_sent & ack_sync[1];
 
   //----------------------------------------------------------------------------
   // Core state
@@ -192,6 +196,7 @@ module bpu_model #(
   logic [1:0]   rebuild_started;
 
   logic [1:0]   request_valid;
+  logic [1:0]   request_fired;
   logic [4:0]   request_id [2];
   logic [47:0]  request_va [2];
 
@@ -585,6 +590,7 @@ module bpu_model #(
     logic [5:0]   tail_next [2];
     logic [S-1:0] hist_next [2];
     logic [1:0]   restored;
+    logic [1:0]   requested;
     logic [4:0]   distance;
     logic         live;
     logic         packet_live;
@@ -615,13 +621,15 @@ module bpu_model #(
 
     rst_core <= rst_n;
 
+    // Handshake state, which the core reset leaves alone
+    req_sync <= {req_sync[0], req_sent};
+    ack_core <= req_sync[1] && (ack_core || (rst_core && install_pending));
+
     if (!rst_core) begin
       //--------------------------------------------------------------------
       // Core reset
       //--------------------------------------------------------------------
       init_count      <= '0;
-      req_sync        <= '0;
-      ack_core        <= 1'b0;
       install_pending <= 1'b0;
       key[0]          <= '0;
       key[1]          <= '0;
@@ -633,6 +641,7 @@ module bpu_model #(
       rebuild_pending <= '0;
       rebuild_started <= '0;
       request_valid   <= '0;
+      request_fired   <= '0;
       loop_q.valid    <= 1'b0;
       o1_q.valid      <= 1'b0;
       o2_q.valid      <= 1'b0;
@@ -669,14 +678,9 @@ module bpu_model #(
       //--------------------------------------------------------------------
       // Key capture, and the install one edge later
       //--------------------------------------------------------------------
-      capture  = req_sync[1] && !ack_core;
+      capture  = req_sync[1] && !ack_core && !install_pending;
       inst[0]  = install_pending && !install_tid;
       inst[1]  = install_pending && install_tid;
-      req_sync <= {req_sync[0], req_sent};
-      if (capture)
-        ack_core <= 1'b1;
-      else if (!req_sync[1])
-        ack_core <= 1'b0;
       install_pending <= capture;
       if (capture) begin
         install_tid <= key_tid_q;
@@ -717,6 +721,11 @@ module bpu_model #(
       loop_killed = loop_q.valid && kill[loop_q.tid];
       o1_killed   = o1_q.valid && kill[o1_q.tid];
 
+      // A redirect in the ovr_ cycle withdraws that override's request, so
+      // the queue and history stay as the fetch target queue sees them
+      for (int t = 0; t < 2; t++)
+        requested[t] = request_valid[t] && !(request_fired[t] && redirect[t]);
+
       //--------------------------------------------------------------------
       // Queue cut and history restore of a registered request
       //--------------------------------------------------------------------
@@ -725,7 +734,7 @@ module bpu_model #(
         cut_tail[t]  = tail[t];
         hist_next[t] = hist[t];
         restored[t]  = 1'b0;
-        if (request_valid[t]) begin
+        if (requested[t]) begin
           distance = request_id[t] - head[t][4:0];
           live = {1'b0, distance} < (tail[t] - head[t]);
           if (live) begin
@@ -823,6 +832,7 @@ module bpu_model #(
         rebuild_pending[t] <= (rebuild_pending[t] && !start[t]) || restored[t];
         rebuild_started[t] <= start[t];
         request_valid[t]   <= new_request[t];
+        request_fired[t]   <= new_request[t] && !redirect[t];
         if (new_request[t]) begin
           request_id[t]      <= redirect[t] ? redir_ckpt : o2_q.id;
           request_va[t]      <= addr[t];

@@ -353,6 +353,28 @@ module bpu_tb;
     br_target[t][BLOCKS-1][7][0] = 0;
   endtask
 
+  // Block 0 ends in an indirect branch to blocks 1 and 3 in turn, and both
+  // jump back. The BTB keeps one target while the indirect table, which sees
+  // the other in the path history, overrides every second visit. Blocks 1
+  // and 3 have path bits of opposite value.
+  task automatic make_switch(input int t);
+    for (int b = 0; b < BLOCKS; b++)
+      for (int i = 0; i < 8; i++) begin
+        br_kind[t][b][i]  = NONE;
+        br_count[t][b][i] = 0;
+      end
+    br_kind[t][0][7]      = IND;
+    br_mode[t][0][7]      = NEVER;
+    br_ntarg[t][0][7]     = 2;
+    br_target[t][0][7][0] = 8;
+    br_target[t][0][7][1] = 24;
+    for (int b = 1; b <= 3; b += 2) begin
+      br_kind[t][b][7]      = JUMP;
+      br_ntarg[t][b][7]     = 1;
+      br_target[t][b][7][0] = 0;
+    end
+  endtask
+
   // RECALL repeats the outcome of an older conditional branch, which the
   // tagged tables can see in their longer histories and the base cannot
   function automatic logic cond_outcome(input int t, input int b, input int s, input logic [63:0] outcomes);
@@ -449,6 +471,7 @@ module bpu_tb;
   int   offer_percent;
   logic filler;
   int   collide_mode;        // 1 redirect with an override, 2 also the cycle after
+  int   younger_percent;     // redirects in an ovr_ cycle naming the next delivered block
   int   replay_percent;      // random refetch redirects, per thousand cycles
   logic stale_armed [2];     // a redirect naming a freed entry is due
   int   hold_cycles;         // the update channel offers nothing
@@ -461,6 +484,9 @@ module bpu_tb;
   logic core_released;
   int   reset_low_edges;
   logic check_core;
+  int   start_at_ack [2];    // key_ack count at which the thread starts, 0 none
+  int   live_since [2];      // cycle of a starting redirect not yet followed by an issue
+  logic [1:0] ack_view;      // key_ack through the back end's two flops on clk
 
   // Observations
   logic        fetch_hist_valid [8];
@@ -479,7 +505,13 @@ module bpu_tb;
   int          n_r1;
   int          n_stale;
   int          n_two_cond;
+  int          n_younger;
+  int          n_repair;
+  int          n_reinstall;
+  int          n_free;
   int          collide_next [2];
+  logic        younger_armed [2];
+  logic [4:0]  younger_id [2];
 
   function automatic void ftq_flush(input int t);
     ftq_count[t] = 0;
@@ -540,6 +572,8 @@ module bpu_tb;
     stale_armed[t]     = 1'b0;
     wait_start[t]      = 1'b1;
     r1_phase[t]        = 0;
+    live_since[t]      = -1;
+    younger_armed[t]   = 1'b0;
   endfunction
 
   // Execute the oldest block of a thread, without side effects
@@ -673,6 +707,9 @@ module bpu_tb;
   //----------------------------------------------------------------------------
   // Core clock process: checks, back end, fetch target queue, drive
   //----------------------------------------------------------------------------
+  always @(posedge clk)
+    ack_view <= {ack_view[0], d_key_ack};
+
   always @(negedge clk) begin : core_side
     logic        redirect;
     logic        redirect_tid;
@@ -685,6 +722,8 @@ module bpu_tb;
     ftq_t        e;
     exec_t       r;
     int          order;
+    int          kept;
+    logic        stray;
 
     if (started === 1'b1) begin
       cyc++;
@@ -767,6 +806,29 @@ module bpu_tb;
             fail($sformatf("thread %0d predicted without a valid key", t));
           else if (wait_start[t])
             fail($sformatf("thread %0d predicted before its starting redirect", t));
+          live_since[t] = -1;
+        end
+
+        // The sweep after a core reset takes 256 cycles, so a thread started
+        // after key_ack issues well within 400
+        for (int i = 0; i < 2; i++) begin
+          if (live_since[i] >= 0 && cyc - live_since[i] > 400) begin
+            fail($sformatf("thread %0d issued nothing in 400 cycles after key_ack and its starting redirect", i));
+            live_since[i] = -1;
+          end
+        end
+
+        //------------------------------------------------------------------
+        // Starting redirect as soon as key_ack has passed the synchronizer
+        //------------------------------------------------------------------
+        for (int i = 0; i < 2; i++) begin
+          if (start_at_ack[i] != 0 && key_ack_seq[i] >= start_at_ack[i] && ack_view[1]) begin
+            push_redirect(i, entry_point(i), 1'b1);
+            run_thread[i]   = 1;
+            start_at_ack[i] = 0;
+            live_since[i]   = cyc;
+            n_reinstall++;
+          end
         end
 
         //------------------------------------------------------------------
@@ -821,6 +883,29 @@ module bpu_tb;
           end
         end
 
+        // Redirect in an ovr_ cycle naming the block delivered after the
+        // overridden one. The queue drops the ovr_ and keeps both blocks.
+        kept = 0;
+        if (!redirect && younger_percent > 0 && d_ovr_valid) begin
+          t = int'(d_ovr_tid);
+          if (run_thread[t] == 1 && !wait_start[t] && r1_phase[t] == 0 && pick(100) < younger_percent) begin
+            for (int i = 0; i + 1 < ftq_count[t]; i++)
+              if (ftq[t][(ftq_head[t] + i) % FTQ_SIZE].id == d_ovr_id)
+                kept = i + 2;
+            if (kept > 0) begin
+              e                = ftq[t][(ftq_head[t] + kept - 1) % FTQ_SIZE];
+              redirect         = 1'b1;
+              redirect_tid     = 1'(t);
+              redirect_va      = e.next_va;
+              redirect_ckpt    = e.id;
+              redirect_known   = 1'b1;
+              younger_armed[t] = 1'b1;
+              younger_id[t]    = d_ovr_id;
+              n_younger++;
+            end
+          end
+        end
+
         // Redirect naming an entry whose packet has been taken
         for (int i = 0; i < 2; i++) begin
           if (r1_phase[i] == 3) begin
@@ -865,6 +950,11 @@ module bpu_tb;
             stale_armed[i] = 1'b0;
             hold_cycles    = 80;
             n_stale++;
+
+            // The packets still queued for the thread name entries that this
+            // redirect frees, and its new blocks take those ids again during
+            // the pause, so they are dropped here
+            packets_flush(i);
           end
         end
 
@@ -902,6 +992,8 @@ module bpu_tb;
           end
           if (r.mispredict) begin
             n_mispredict++;
+            if (younger_armed[t] && e.id == younger_id[t])
+              n_repair++;
             redirect       = 1'b1;
             redirect_tid   = 1'(t);
             redirect_va    = r.next_va;
@@ -1038,7 +1130,12 @@ module bpu_tb;
         if (redirect) begin
           t = int'(redirect_tid);
           n_redirect++;
-          ftq_flush(t);
+          if (kept > 0) begin
+            ftq_count[t] = kept;
+          end else begin
+            ftq_flush(t);
+            younger_armed[t] = 1'b0;
+          end
           expect_valid[t]    = 1'b1;
           expect_va[t]       = redirect_va;
           expect_id_valid[t] = redirect_known;
@@ -1073,8 +1170,25 @@ module bpu_tb;
           pred_ready    = 1'b1;
           core_released = 1'b0;
         end
+
+        // A packet naming the entry after the newest delivered block of a
+        // thread whose override fires. It reaches U1 in the ovr_ cycle, where
+        // a redirect may cancel the override's cut, and names a free entry
+        // either way.
+        stray = 1'b0;
+        if (younger_percent > 0 && m_ovr_hint && hold_cycles == 0 && ftq_count[int'(m_ovr_hint_tid)] > 0) begin
+          t         = int'(m_ovr_hint_tid);
+          e         = ftq[t][(ftq_head[t] + ftq_count[t] - 1) % FTQ_SIZE];
+          upd_valid = 1'b1;
+          upd_data  = {2'b00, 1'(t), e.id + 5'd1, 120'({rnd(), rnd(), rnd(), rnd()})};
+          stray     = 1'b1;
+        end
+
         taken_last = upd_valid && d_upd_ready;
-        if (taken_last) begin
+        if (taken_last && stray) begin
+          n_updates++;
+          n_free++;
+        end else if (taken_last) begin
           n_updates++;
           if (pkt_count > 0 && pkt_training[pkt_head] && upd_data == pkt_data[pkt_head]) begin
             t                = int'(pkt_tid[pkt_head]);
@@ -1105,6 +1219,7 @@ module bpu_tb;
   logic        check_key;
   logic        key_ack_last;
   logic        key_req_last;
+  int          req_age;
 
   always @(negedge key_clk) begin : key_side
     if (started === 1'b1) begin
@@ -1113,10 +1228,18 @@ module bpu_tb;
         key_reset_low++;
       if (key_reset_low >= 2)
         check_key = 1'b1;
+      if (key_req_last)
+        req_age++;
       if (check_key) begin
         compare("key_ack", 128'(m_key_ack), 128'(d_key_ack));
         if (d_key_ack && !key_ack_last && !key_req_last)
           fail("key_ack rose while key_req was low");
+
+        // key_ack needs the acceptance edge, then two ack_sync edges and
+        // its own after the install, so it never rises within four edges
+        // of key_req
+        if (d_key_ack && !key_ack_last && key_req_last && req_age < 4)
+          fail($sformatf("key_ack rose %0d key_clk edges after key_req, before the key can be installed", req_age));
         if (!d_key_ack && key_ack_last && key_req_last && key_rst_n)
           fail("key_ack fell while key_req was high");
       end
@@ -1132,6 +1255,9 @@ module bpu_tb;
         key_rst_n    = 1'b1;
         key_in_reset = 1'b0;
       end else if (key_rst_n) begin
+        // The next request goes up at the edge that sees key_ack low
+        if (key_state == 2 && !d_key_ack)
+          key_state = 0;
         case (key_state)
           0: begin
             if (job_count > 0 && !d_key_ack) begin
@@ -1139,6 +1265,7 @@ module bpu_tb;
               key_tid   = job_tid[job_head];
               key_data  = job_key[job_head];
               key_state = 1;
+              req_age   = 0;
             end else begin
               key_req  = 1'b0;
               key_tid  = 1'(pick(2));
@@ -1153,10 +1280,6 @@ module bpu_tb;
               job_count = job_count - 1;
               key_state = 2;
             end
-          end
-          default: begin
-            if (!d_key_ack)
-              key_state = 0;
           end
         endcase
       end
@@ -1227,6 +1350,34 @@ module bpu_tb;
   task automatic core_reset(input int n);
     core_reset_cycles = n;
     cycles(n + 2);
+  endtask
+
+  function automatic int jobs_of(input int t);
+    int n;
+    n = 0;
+    for (int i = 0; i < job_count; i++)
+      if (job_tid[(job_head + i) % 8] == 1'(t))
+        n++;
+    return n;
+  endfunction
+
+  // Core reset with a new request for each key, and each thread started as
+  // soon as the back end sees its key_ack
+  task automatic reset_reinstall(input int n);
+    int limit;
+    for (int t = 0; t < 2; t++) begin
+      push_key(t, rnd64());
+      start_at_ack[t] = key_ack_seq[t] + jobs_of(t);
+    end
+    core_reset(n);
+    limit = 0;
+    while ((start_at_ack[0] != 0 || start_at_ack[1] != 0 || live_since[0] >= 0 || live_since[1] >= 0) &&
+           limit < 1500) begin
+      cycles(1);
+      limit++;
+    end
+    if (limit == 1500)
+      fail("a thread did not start again after a core reset in a key handshake");
   endtask
 
   task automatic send_config(input logic en_ind, input logic [2:0] en_tagged, input logic useful_reset,
@@ -1608,6 +1759,11 @@ module bpu_tb;
              n_redirect, n_mispredict, n_collide, n_r1, n_stale);
     $display("NOTE %0d updates, %0d rows", n_updates, m_row_rewrites);
     $display("NOTE %0d packets with two or more conditional branches", n_two_cond);
+    if (n_younger > 0)
+      $display("NOTE %0d redirects in an ovr_ cycle naming the next block, %0d repairs from the overridden block, %0d packets naming a free entry",
+               n_younger, n_repair, n_free);
+    if (n_reinstall > 0)
+      $display("NOTE %0d threads started at key_ack after a core reset in a key handshake", n_reinstall);
     if (n_pred < 100)
       fail("fewer than 100 blocks delivered");
     if (fail_count == 0)
@@ -1682,6 +1838,10 @@ module bpu_tb;
       r1_wait[t]         = 0;
       r1_id[t]           = '0;
       collide_next[t]    = 0;
+      start_at_ack[t]    = 0;
+      live_since[t]      = -1;
+      younger_armed[t]   = 1'b0;
+      younger_id[t]      = '0;
       watch_armed[t]     = 1'b0;
       watch_done[t]      = 1'b0;
       watch_va[t]        = '0;
@@ -1708,6 +1868,8 @@ module bpu_tb;
     check_key         = 1'b0;
     key_ack_last      = 1'b0;
     key_req_last      = 1'b0;
+    req_age           = 0;
+    ack_view          = '0;
     ready_mode        = 0;
     ready_percent     = 100;
     ftq_limit         = 1000;
@@ -1715,6 +1877,7 @@ module bpu_tb;
     offer_percent     = 100;
     filler            = 1'b0;
     collide_mode      = 0;
+    younger_percent   = 0;
     replay_percent    = 0;
     hold_cycles       = 0;
     core_reset_cycles = 0;
@@ -1735,6 +1898,10 @@ module bpu_tb;
     n_r1              = 0;
     n_stale           = 0;
     n_two_cond        = 0;
+    n_younger         = 0;
+    n_repair          = 0;
+    n_reinstall       = 0;
+    n_free            = 0;
     table_key         = '0;
     table_enables     = 3'b111;
     table_thresholds  = '0;
@@ -1783,8 +1950,23 @@ module bpu_tb;
         start_thread(0);
         start_thread(1);
         cycles(4000);
-        if (n_ovr < 5 || n_hint < 20)
-          fail($sformatf("too few overrides: %0d shown, %0d fired", n_ovr, n_hint));
+
+        // Redirects in an ovr_ cycle naming the block after the overridden
+        // one. That block is delivered at the next edge only while its
+        // thread issues alone, so thread 0 stops and fills its queue, and
+        // thread 1 runs the switch program under a new key.
+        run_thread[0] = 0;
+        drain(1);
+        make_switch(1);
+        start_thread(1);
+        younger_percent = 75;
+        cycles(800);
+        younger_percent = 0;
+        run_thread[0]   = 1;
+        cycles(100);
+        if (n_ovr < 5 || n_hint < 20 || n_younger < 5)
+          fail($sformatf("too few overrides: %0d shown, %0d fired, %0d redirected in their ovr_ cycle",
+                         n_ovr, n_hint, n_younger));
       end
 
       "redirect": begin
@@ -1872,6 +2054,16 @@ module bpu_tb;
           cycles(300);
           start_thread(0);
           cycles(500);
+        end
+
+        // Core reset of one or two cycles, swept across a rekey of thread 0
+        for (int i = 0; i < 24; i++) begin
+          run_thread[0] = 2;
+          push_key(0, rnd64());
+          @(posedge key_req);
+          cycles(i / 2);
+          reset_reinstall(1 + i % 2);
+          cycles(20 + pick(20));
         end
       end
 
