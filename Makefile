@@ -10,8 +10,9 @@ FLOW_HOME       ?= /opt/orfs/flow
 PYTHON          ?= python3
 export TMPDIR    = /tmp
 
-# Runs repeat exactly only at one thread count
-override NUM_CORES := 8
+# Runs repeat exactly only at one thread count: the run records name it
+THREADS         ?= 12
+override NUM_CORES := $(THREADS)
 
 # Sign-off's functional constraints, and the flow's, which source them and
 # free scan_en
@@ -61,7 +62,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 synth_VARS      = RTL_FILES VERILOG_TOP_PARAMS ASAP7_USE_VT CORNER CORNERS ADDER_MAP_FILE \
                   SYNTH_ARGS SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE SYNTH_HDL_FRONTEND \
                   ABC_CLOCK_PERIOD_IN_PS SYNTH_DONT_USE
-floorplan_VARS  = CORE_UTILIZATION_TARGET CORE_ASPECT_WIDTH
+floorplan_VARS  = CORE_UTILIZATION_TARGET CORE_ASPECT_WIDTH DIE_OUTLINE
 macro_VARS      = MACRO_PLACE_HALO
 tapcell_VARS    = MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
 place_VARS      = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN

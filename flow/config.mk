@@ -57,6 +57,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 #------------------------------------------------------------------------------
 export CORE_UTILIZATION_TARGET = 56
 export CORE_ASPECT_WIDTH       = 1.6
+# Outline fixed at RTL freeze (specification, Section 10.1)
+export DIE_OUTLINE             = 197.856 123.660
 export PRE_FLOORPLAN_TCL       = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL     = $(FLOW_DIR)/macro_place.tcl

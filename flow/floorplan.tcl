@@ -1,5 +1,5 @@
 #------------------------------------------------------------------------------
-# floorplan.tcl  Die and core sized from the synthesized netlist
+# floorplan.tcl  Die and core of the frozen outline
 #------------------------------------------------------------------------------
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -53,6 +53,14 @@ set core_height [expr {round(($die_height - 2.0 * $margin) / $row_height) * $row
 set die_height [expr {$core_height + 2.0 * $margin}]
 set core_width [expr {round(($aspect * $die_height - 2.0 * $margin) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2.0 * $margin}]
+set derived_width $die_width
+set derived_height $die_height
+
+# The outline was fixed at RTL freeze from this derivation, so a later
+# netlist keeps it and only its utilization moves
+lassign $::env(DIE_OUTLINE) die_width die_height
+set core_width [expr {$die_width - 2.0 * $margin}]
+set core_height [expr {$die_height - 2.0 * $margin}]
 set achieved [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 # Derivation
@@ -62,10 +70,11 @@ puts [format "  %-34s %10.1f um2 (%d macros)" "macros" $macro_area $macro_count]
 puts [format "  %-34s %10.1f um2" "cells and macros" [expr {$cell_area + $macro_area}]]
 puts [format "  %-34s %10.1f um2" "core at $::env(CORE_UTILIZATION_TARGET)% utilization" $core_area]
 puts [format "  %-34s %10.3f um" "core margin, 8 rows" $margin]
-puts [format "  %-34s %10.3f x %.3f um" "core, whole rows and sites" $core_width $core_height]
-puts [format "  %-34s %10.3f x %.3f um" "die" $die_width $die_height]
+puts [format "  %-34s %10.3f x %.3f um" "die from this netlist" $derived_width $derived_height]
+puts [format "  %-34s %10.3f x %.3f um" "core of the outline" $core_width $core_height]
+puts [format "  %-34s %10.3f x %.3f um" "die of the outline" $die_width $die_height]
 puts [format "  %-34s %10.3f" "die aspect, width over height" [expr {$die_width / $die_height}]]
-puts [format "  %-34s %10.2f %%" "utilization after rounding" $achieved]
+puts [format "  %-34s %10.2f %%" "utilization in the outline" $achieved]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \

@@ -233,23 +233,31 @@ module bpu_history
     );
 
     // Buffer words, written through a two-level decode of the position
+    logic [31:0] request_low;
+    logic [31:0] shift_low;
     logic [31:0] low_select;
-    logic [31:0] shift_select;
+    logic        word_bit;
+    logic        word_clear;
 
-    assign low_select   = 32'd1 << write_position[4:0];
-    assign shift_select = 32'd1 << shift_position[4:0];
+    assign request_low = 32'd1 << write_position[4:0];
+    assign shift_low   = 32'd1 << shift_position[4:0];
+
+    bpu_late_select #(.WIDTH(34)) u_word_select (
+      .select (cancel),
+      .first  ({request_low, write_bit, clear}),
+      .second ({shift_low, loop_path, install_thread[t]}),
+      .result ({low_select, word_bit, word_clear})
+    );
 
     for (genvar w = 0; w < WORDS; w++) begin : g_word
       localparam int LOW   = 32 * w;
       localparam int WIDTH = (SIZE - LOW < 32) ? SIZE - LOW : 32;
       logic [WIDTH-1:0] bits;
-      logic [WIDTH-1:0] request_bits;
-      logic [WIDTH-1:0] shift_bits;
-      logic [WIDTH-1:0] next_bits;
       logic             request_write;
       logic             shift_word_write;
       logic             request_enable;
       logic             shift_enable;
+      logic             word_write;
       logic             word_enable;
       logic             word_clk;
 
@@ -258,17 +266,11 @@ module bpu_history
       assign request_enable   = ~rst_core | clear | request_write;
       assign shift_enable     = ~rst_core | install_thread[t] | shift_word_write;
 
-      for (genvar i = 0; i < WIDTH; i++) begin : g_bit
-        assign request_bits[i] = rst_core & ((request_write & low_select[i]) ? write_bit : ~clear & bits[i]);
-        assign shift_bits[i]   = rst_core & ((shift_word_write & shift_select[i]) ? loop_path
-                                                                                  : ~install_thread[t] & bits[i]);
-      end
-
-      bpu_late_select #(.WIDTH(WIDTH + 1)) u_word_select (
+      bpu_late_select #(.WIDTH(2)) u_enable_select (
         .select (cancel),
-        .first  ({request_enable, request_bits}),
-        .second ({shift_enable, shift_bits}),
-        .result ({word_enable, next_bits})
+        .first  ({request_enable, request_write}),
+        .second ({shift_enable, shift_word_write}),
+        .result ({word_enable, word_write})
       );
 
       bpu_clock_gate u_word_gate (
@@ -279,7 +281,15 @@ module bpu_history
       );
 
       always_ff @(posedge word_clk) begin
-        bits <= next_bits;
+        for (int i = 0; i < WIDTH; i++) begin
+          if (!rst_core) begin
+            bits[i] <= 1'b0;
+          end else if (word_write && low_select[i]) begin
+            bits[i] <= word_bit;
+          end else if (word_clear) begin
+            bits[i] <= 1'b0;
+          end
+        end
       end
 
       assign buffer[t][LOW +: WIDTH] = bits;
