@@ -740,7 +740,9 @@ fall-through, so this equals the comparison of Section 5.4.
 The outline is a rectangle of 1.6:1 with the long side north. It is sized for
 56% utilization, standard cells and macros over the core, at the synthesized
 netlist, because every core of the chip repeats this area. The floorplan script
-computes the core from the synthesized cell area and prints the derivation.
+computes the core from the synthesized cell area and prints the derivation,
+and then places the frozen outline (``DIE_OUTLINE`` in the flow settings), so
+a later netlist changes only the utilization.
 The macro area is 8 x 702.2 + 1556.1 + 234.1 = 7408 um2.
 
 The derivation for the frozen netlist (run r05, ``HIST_LEN`` 192) is given in
@@ -1074,8 +1076,9 @@ outputs while their valid is high. It adds a fetch-target-queue scoreboard
 (every block delivered once and in order, overrides applied to accepted blocks),
 an assertion that every override leaves at the third edge after its
 ``fetch_va``, a check that no block of a thread without a valid key is issued,
-the update-channel spacing and the four-phase key rules. Each run has a
-watchdog.
+the update-channel spacing and the four-phase key rules, including that
+``key_ack`` never rises within four ``key_clk`` edges of ``key_req``. Each
+run has a watchdog.
 
 The runs are listed in the following table.
 
@@ -1083,12 +1086,16 @@ The runs are listed in the following table.
 Run                 Content
 ==================  ================================================================================
 ``btb``             BTB allocation and hits with several branches in a block, base training
-``override``        tagged and indirect overrides, the queue model checks mask and successor
+``override``        tagged and indirect overrides, the queue model checks mask and successor,
+                    redirects in the ``ovr_`` cycle naming the next delivered block, with
+                    training of the kept blocks and a packet naming a free entry in that cycle
 ``redirect``        repair, start after reset and rekey, redirects on trained entries, redirect
                     against override in one cycle and in consecutive cycles, redirects naming
                     a queue entry that training has already freed
 ``rekey``           rekey of one thread while the other runs, redirect before and after the install
-``core_reset``      core reset alone in mid-traffic, nothing predicted before the key is installed
+``core_reset``      core reset alone in mid-traffic, nothing predicted before the key is installed,
+                    one- and two-cycle core resets swept across 24 key handshakes, each thread
+                    started at its synchronized ``key_ack``
 ``key_reset``       key reset alone in mid-transfer, a request in the first cycle after it
 ``backpressure``    random ``pred_ready``, overrides under back-pressure, a queue that refuses a block
 ``config``          configuration packets, a useful-bit reset in a measured window, two-branch blocks

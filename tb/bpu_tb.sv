@@ -1752,6 +1752,101 @@ module bpu_tb;
     set_tables(3'b111, 1'b0);
   endtask
 
+  //----------------------------------------------------------------------------
+  // BTB ways of a shared row
+  //----------------------------------------------------------------------------
+  // Four blocks on one BTB row, each on a page of its own, with their branch
+  // in the same slot. The first two find no equal entry and take the two
+  // free ways. The third and fourth find no free way and replace the victim
+  // way, which toggles in between, so only they remain.
+  task automatic btb_way_phase(input int slot);
+    logic [47:0] va [4];
+    int          low;
+    low = take_low(1'b0, -1);
+    for (int i = 0; i < 4; i++) begin
+      next_page++;
+      va[i] = directed_va(1'b0, 0, next_page, low);
+    end
+
+    for (int i = 0; i < 2; i++) begin
+      visit(va[i]);
+      install_branch(va[i], slot);
+    end
+    for (int i = 0; i < 2; i++) begin
+      visit(va[i]);
+      if (watch_branches[0] != 8'd1 << slot)
+        fail($sformatf("block %h shows branches %b after an install of another tag", va[i], watch_branches[0]));
+    end
+
+    for (int i = 2; i < 4; i++) begin
+      visit(va[i]);
+      install_branch(va[i], slot);
+    end
+    for (int i = 0; i < 4; i++) begin
+      visit(va[i]);
+      if (watch_branches[0] != ((i >= 2) ? 8'd1 << slot : 8'd0))
+        fail($sformatf("block %h shows branches %b after two victim replacements", va[i], watch_branches[0]));
+    end
+    free_older(va[3]);
+  endtask
+
+  //----------------------------------------------------------------------------
+  // Biased groups of a shared row
+  //----------------------------------------------------------------------------
+  // Block 0 saturates the taken-table counter of a slot in one group, and
+  // block 1, in another group of the same biased row, then has the row
+  // rewritten. One not-taken outcome must leave block 0 predicted taken.
+  task automatic group_phase(input int group, input int slot);
+    logic [47:0] va [2];
+    int          low [2];
+    logic [2:0]  enables;
+
+    // Restart blocks use h = 0, so with VA[12] clear VA[11:8] picks the row
+    // and VA[7:5] the group
+    low[0] = -1;
+    for (int high = 0; high < 16 && low[0] < 0; high++) begin
+      int first;
+      first = 8 * high + (group ^ int'(table_key[34:32]));
+      for (int g = 1; g < 8 && low[0] < 0; g++) begin
+        if (!low_used[0][first] && !low_used[0][first ^ g]) begin
+          low[0] = first;
+          low[1] = first ^ g;
+        end
+      end
+    end
+    if (low[0] < 0) begin
+      fail("no two free BTB rows share a biased row");
+      return;
+    end
+    for (int i = 0; i < 2; i++) begin
+      low_used[0][low[i]] = 1'b1;
+      next_page++;
+      va[i] = {1'b0, 15'd0, 13'(next_page), 7'd0, 7'(low[i]), 5'd0};
+      visit(va[i]);
+      install_branch(va[i], slot);
+    end
+
+    enables = table_enables;
+    set_tables(3'b000, 1'b0);
+
+    // Six taken outcomes move the choice counter to the taken table and
+    // that table's counter to 2'b11 from any start
+    for (int i = 0; i < 6; i++)
+      train(va[0], slot, 1'b1);
+
+    // A direction change of block 1 rewrites the row
+    visit(va[1]);
+    train(va[1], slot, !watch_loop[0][slot]);
+
+    train(va[0], slot, 1'b0);
+    visit(va[0]);
+    if (watch_loop[0][slot] != 1'b1)
+      fail($sformatf("block %h slot %0d turns not taken after a rewrite of another group and one not-taken outcome",
+                     va[0], slot));
+    free_older(va[0]);
+    set_tables(enables, 1'b0);
+  endtask
+
   task automatic finish_test();
     $display("NOTE test %s: %0d cycles, %0d issued, %0d delivered, %0d overrides shown, %0d overrides fired,",
              test, cyc, n_fetch, n_pred, n_ovr, n_hint);
@@ -2253,6 +2348,8 @@ module bpu_tb;
         for (int n = 1; n <= 3; n++)
           for (int g = 0; g < 8; g++)
             useful_phase(n, 32 * g + ((n == 1) ? 25 : (n == 2) ? 9 : 5));
+        btb_way_phase(6);
+        group_phase(6, 1);
       end
 
       default: fail($sformatf("unknown test %s", test));
