@@ -44,6 +44,9 @@ r19     38e03db      192       GDS, sign-off run    +13.7      0          met   
 r20a    none         192       global route         -27.7      -0.057     met       0           n/a    n/a
 r20b    none         192       detailed route       met        0          met       0           0      n/a
 r20c    7dbf2eb      192       ECO stage            -18.1      n/a        met       0           0      n/a
+r21a    3248214      192       clock tree           -316.2     not kept   not kept  n/a         n/a    not kept
+r21b    f0de43b      192       clock tree           -180.4     not kept   not kept  n/a         n/a    not kept
+r21c    6971feb      192       global route         -52.6      not kept   -44.9 ps  not kept    n/a    not kept
 ======  ===========  ========  ===================  =========  =========  ========  ==========  =====  ===========
 
 r03 ran on an RTL that was not committed (see its record). r05 and r06 are
@@ -106,6 +109,11 @@ their timing figures are the global-route stage's report, r20c's the ECO
 stage's own report on its extraction (without the last hold round), r20a was
 stopped before its detailed route, and the trunk wire below M5 of each is in their
 record (runs/r20_trunk_escapes.rst).
+r21a, r21b and r21c are ``make signoff`` on clean clones of the commits
+that add the override cancel, stopped after the clock tree (r21a, r21b) or in
+the detailed route (r21c, when its build machine was replaced); their build
+folders were not kept, and "not kept" marks a figure that was not read from
+their reports while they ran (see runs/r21_cancel.rst).
 r09, the ECO
 stage of commit a2d925d on r08's database, ran on a build machine that was
 replaced before it ended; nothing of it was kept. "ep." counts
