@@ -183,8 +183,6 @@ module bpu_history
     pointer_t  shift_position;
     pointer_t  pointer_shift;
     pointer_t  pointer_next;
-    logic      request_state;
-    logic      shift_state;
     logic      state_enable;
     logic      state_clk;
 
@@ -222,32 +220,24 @@ module bpu_history
     assign shift_write    = shift & ~install_thread[t];
     assign pointer_shift  = install_thread[t] ? '0 : shift ? shift_position : pointer[t];
 
-    assign request_state = ~rst_core | install_thread[t] | restore | shift | rebuild_load[t];
-    assign shift_state   = ~rst_core | install_thread[t] | shift | rebuild_load[t];
+    // The gate opens for either result, so the redirect reaches only data
+    // pins. The state without the request holds when only the request
+    // enables it.
+    assign state_enable = ~rst_core | install_thread[t] | restore | shift | rebuild_load[t];
 
-    bpu_late_select #(.WIDTH(POINTER_BITS + 1)) u_state_select (
+    bpu_late_select #(.WIDTH(POINTER_BITS)) u_state_select (
       .select (cancel),
-      .first  ({request_state, pointer_request[t]}),
-      .second ({shift_state, pointer_shift}),
-      .result ({state_enable, pointer_next})
+      .first  (pointer_request[t]),
+      .second (pointer_shift),
+      .result (pointer_next)
     );
 
     // Buffer words, written through a two-level decode of the position
     logic [31:0] request_low;
     logic [31:0] shift_low;
-    logic [31:0] low_select;
-    logic        word_bit;
-    logic        word_clear;
 
     assign request_low = 32'd1 << write_position[4:0];
     assign shift_low   = 32'd1 << shift_position[4:0];
-
-    bpu_late_select #(.WIDTH(34)) u_word_select (
-      .select (cancel),
-      .first  ({request_low, write_bit, clear}),
-      .second ({shift_low, loop_path, install_thread[t]}),
-      .result ({low_select, word_bit, word_clear})
-    );
 
     for (genvar w = 0; w < WORDS; w++) begin : g_word
       localparam int LOW   = 32 * w;
@@ -258,6 +248,9 @@ module bpu_history
       logic             request_enable;
       logic             shift_enable;
       logic             word_write;
+      logic [31:0]      low_select;
+      logic             word_bit;
+      logic             word_clear;
       logic             word_enable;
       logic             word_clk;
 
@@ -266,12 +259,16 @@ module bpu_history
       assign request_enable   = ~rst_core | clear | request_write;
       assign shift_enable     = ~rst_core | install_thread[t] | shift_word_write;
 
-      bpu_late_select #(.WIDTH(2)) u_enable_select (
+      // One select a word keeps the redirect off the decode's fanout, and
+      // the gate opens for either result as the state gate does
+      bpu_late_select #(.WIDTH(35)) u_word_select (
         .select (cancel),
-        .first  ({request_enable, request_write}),
-        .second ({shift_enable, shift_word_write}),
-        .result ({word_enable, word_write})
+        .first  ({request_low, write_bit, clear, request_write}),
+        .second ({shift_low, loop_path, install_thread[t], shift_word_write}),
+        .result ({low_select, word_bit, word_clear, word_write})
       );
+
+      assign word_enable = request_enable | shift_enable;
 
       bpu_clock_gate u_word_gate (
         .clk       (clk),
