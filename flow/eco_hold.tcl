@@ -68,10 +68,15 @@ est::set_parasitics_src placement
 if {$slews > 0 || $caps > 0} {
   repair_design
 }
-# Setup, as in eco.tcl, only where the route left a miss
+# Setup, as in eco.tcl, only where the route left a miss. Sizes and pin
+# swaps only: on r22's routed wires a new buffer's net had guides to one of
+# its three pins and the repair stopped with RSZ-0074.
 if {$setup < 0.0} {
   sta::set_crpr_enabled 0
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+  if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal \
+               -skip_buffering -skip_gate_cloning} message]} {
+    puts "eco_hold.tcl: setup repair stopped: $message"
+  }
   sta::set_crpr_enabled 1
 }
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \

@@ -247,10 +247,10 @@ module bpu_history
       logic             shift_word_write;
       logic             request_enable;
       logic             shift_enable;
-      logic             word_write;
       logic [31:0]      low_select;
-      logic             word_bit;
-      logic             word_clear;
+      logic [3:0]       word_write;
+      logic [3:0]       word_bit;
+      logic [3:0]       word_clear;
       logic             word_enable;
       logic             word_clk;
 
@@ -259,14 +259,25 @@ module bpu_history
       assign request_enable   = ~rst_core | clear | request_write;
       assign shift_enable     = ~rst_core | install_thread[t] | shift_word_write;
 
-      // One select a word keeps the redirect off the decode's fanout, and
-      // the gate opens for either result as the state gate does
-      bpu_late_select #(.WIDTH(35)) u_word_select (
+      // The redirect passes one select ahead of each bit's logic. The write
+      // strobe, bit and clear are selected once for every eight bits to keep
+      // the fanout behind the select short, and the gate opens for either
+      // result as the state gate does.
+      bpu_late_select #(.WIDTH(32)) u_low_select (
         .select (cancel),
-        .first  ({request_low, write_bit, clear, request_write}),
-        .second ({shift_low, loop_path, install_thread[t], shift_word_write}),
-        .result ({low_select, word_bit, word_clear, word_write})
+        .first  (request_low),
+        .second (shift_low),
+        .result (low_select)
       );
+
+      for (genvar g = 0; g < 4; g++) begin : g_group
+        bpu_late_select #(.WIDTH(3)) u_control_select (
+          .select (cancel),
+          .first  ({request_write, write_bit, clear}),
+          .second ({shift_word_write, loop_path, install_thread[t]}),
+          .result ({word_write[g], word_bit[g], word_clear[g]})
+        );
+      end
 
       assign word_enable = request_enable | shift_enable;
 
@@ -281,9 +292,9 @@ module bpu_history
         for (int i = 0; i < WIDTH; i++) begin
           if (!rst_core) begin
             bits[i] <= 1'b0;
-          end else if (word_write && low_select[i]) begin
-            bits[i] <= word_bit;
-          end else if (word_clear) begin
+          end else if (word_write[i / 8] && low_select[i]) begin
+            bits[i] <= word_bit[i / 8];
+          end else if (word_clear[i / 8]) begin
             bits[i] <= 1'b0;
           end
         end
