@@ -47,6 +47,7 @@ r20c    7dbf2eb      192       ECO stage            -18.1      n/a        met   
 r21a    3248214      192       clock tree           -316.2     not kept   not kept  n/a         n/a    not kept
 r21b    f0de43b      192       clock tree           -180.4     not kept   not kept  n/a         n/a    not kept
 r21c    6971feb      192       global route         -52.6      not kept   -44.9 ps  not kept    n/a    not kept
+r22     2063cee      192       ECO stage            -23.8      -0.60      -4.8 ps   0           0      6,842.9
 ======  ===========  ========  ===================  =========  =========  ========  ==========  =====  ===========
 
 r03 ran on an RTL that was not committed (see its record). r05 and r06 are
@@ -114,6 +115,11 @@ that add the override cancel, stopped after the clock tree (r21a, r21b) or in
 the detailed route (r21c, when its build machine was replaced); their build
 folders were not kept, and "not kept" marks a figure that was not read from
 their reports while they ran (see runs/r21_cancel.rst).
+r22 is ``make signoff`` on a clean clone of commit 2063cee on twelve
+threads, stopped in the last hold round of its ECO stage; its figures are
+the ECO stage's own report on its extraction (hold at FF), its DRC figure
+the ECO route's final count and its area that of the tree database (see
+runs/r22_history_select.rst).
 r09, the ECO
 stage of commit a2d925d on r08's database, ran on a build machine that was
 replaced before it ended; nothing of it was kept. "ep." counts
