@@ -48,6 +48,7 @@ r21a    3248214      192       clock tree           -316.2     not kept   not ke
 r21b    f0de43b      192       clock tree           -180.4     not kept   not kept  n/a         n/a    not kept
 r21c    6971feb      192       global route         -52.6      not kept   -44.9 ps  not kept    n/a    not kept
 r22     2063cee      192       ECO stage            -23.8      -0.60      -4.8 ps   0           0      6,842.9
+r23     fc04f39      192       global route         -60.1      -8.94      met       0           n/a    6,957.4
 ======  ===========  ========  ===================  =========  =========  ========  ==========  =====  ===========
 
 r03 ran on an RTL that was not committed (see its record). r05 and r06 are
@@ -119,7 +120,10 @@ r22 is ``make signoff`` on a clean clone of commit 2063cee on twelve
 threads, stopped in the last hold round of its ECO stage; its figures are
 the ECO stage's own report on its extraction (hold at FF), its DRC figure
 the ECO route's final count and its area that of the tree database (see
-runs/r22_history_select.rst).
+runs/r22_history_select.rst). r23 is ``make signoff`` on a clean clone of
+commit fc04f39 on eight threads, stopped after its global route; its figures
+are that stage's report and its area that of the tree database (see the same
+record).
 r09, the ECO
 stage of commit a2d925d on r08's database, ran on a build machine that was
 replaced before it ended; nothing of it was kept. "ep." counts

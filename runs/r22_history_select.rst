@@ -61,6 +61,14 @@ Fix
 Commit fc04f39 keeps the cancel off the clock-gate enables of the history
 (the gates open for either result, since the state and the words hold when
 only the cancelled request enables them) and selects the decode once a word.
+Run r23 is ``make signoff`` on a clean clone of fc04f39 on eight threads,
+beside r22's last stages. Its tree stage read -42.2 ps after repair and its
+global route -60.1 ps (TNS -8.94 ns), worst at
+``u_history/g_thread[1].g_word[4].bits[7]`` from ``redir_valid``. Behind
+the word's select the write strobe, bit and clear still reached 32 bits
+through a BUFx5 with a fanout of 22 and a BUFx2 (about 85 ps on the tree
+database), and the run was stopped after its global route.
+
 Commit 7ee743e selects the write strobe, bit and clear once for every eight
 bits, and the hold round's setup repair sizes and swaps pins only, with a
 stop reported and the round going on.
