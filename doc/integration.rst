@@ -20,7 +20,12 @@ given in the Conness-BPU specification and the Conness-BPU interface.
 The figures below come from run r19, the ``make signoff`` of a clean clone of
 commit 38e03db, whose sign-off step was run a second time on the same build at
 commit 6a36364 (run record *r19 Clean make signoff of 38e03db: last hold round
-on the routed wires*). Both sign-off steps gave the same figures. The first
+on the routed wires*). That run built the RTL before the mends of the key
+handshake and the override cancel (commit 3248214 and later), and no run of
+the current RTL has yet reached a final database, so every figure of these
+notes describes r19's layout. In r19 ``key_ack`` was a gate of three flops,
+hence the path from ``u_key_port/req_sent`` in Section 3.3; it now comes
+from one flop. Both sign-off steps of r19 gave the same figures. The first
 failed only on a stale entry of the list of pending items, and the second
 ended with SIGNOFF PASS. The block is not signed off, because the project's
 own check of clock wire by layer fails in the same run (72.88 um of trunk

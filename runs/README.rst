@@ -49,6 +49,7 @@ r21b    f0de43b      192       clock tree           -180.4     not kept   not ke
 r21c    6971feb      192       global route         -52.6      not kept   -44.9 ps  not kept    n/a    not kept
 r22     2063cee      192       ECO stage            -23.8      -0.60      -4.8 ps   0           0      6,842.9
 r23     fc04f39      192       global route         -60.1      -8.94      met       0           n/a    6,957.4
+r24     7ee743e      192       global route         -66.7      -6.13      met       0           n/a    6,876.2
 ======  ===========  ========  ===================  =========  =========  ========  ==========  =====  ===========
 
 r03 ran on an RTL that was not committed (see its record). r05 and r06 are
@@ -123,7 +124,10 @@ the ECO route's final count and its area that of the tree database (see
 runs/r22_history_select.rst). r23 is ``make signoff`` on a clean clone of
 commit fc04f39 on eight threads, stopped after its global route; its figures
 are that stage's report and its area that of the tree database (see the same
-record).
+record). r24 is ``make signoff`` on a clean clone of commit 7ee743e on eight
+threads; its figures are its global-route stage's report and its area that
+of the tree database (see the same record), and the picture of its
+global-route database is runs/r24_grt.png.
 r09, the ECO
 stage of commit a2d925d on r08's database, ran on a build machine that was
 replaced before it ended; nothing of it was kept. "ep." counts

@@ -1,11 +1,11 @@
 ..
    ----------------------------------------------------------------------------
-   r22_history_select.rst  Clean make signoff of 2063cee, stopped in the hold round
+   r22_history_select.rst  Runs r22 to r24, redirect paths into the history
    ----------------------------------------------------------------------------
 
-#########################################################################
-r22  Clean make signoff of 2063cee: redirect paths into the history bits
-#########################################################################
+###########################################################################
+r22 to r24  Clean runs of the cancel: redirect paths into the history bits
+###########################################################################
 
 Run r22 is ``make signoff`` on a clean clone of commit 2063cee on twelve
 threads, started at 03:40. It is the first whole run of the mended key
@@ -55,8 +55,8 @@ The last hold round stopped in its setup repair::
     [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_history/g_thread\[1\].u_word_select/_041_/Y' ... found route to 1 pins, expected 3
     Error: eco_hold.tcl, 76 RSZ-0074
 
-Fix
-===
+Run r23
+=======
 
 Commit fc04f39 keeps the cancel off the clock-gate enables of the history
 (the gates open for either result, since the state and the words hold when
@@ -72,3 +72,48 @@ database), and the run was stopped after its global route.
 Commit 7ee743e selects the write strobe, bit and clear once for every eight
 bits, and the hold round's setup repair sizes and swaps pins only, with a
 stop reported and the round going on.
+
+Run r24
+=======
+
+Run r24 is ``make signoff`` on a clean clone of commit 7ee743e on eight
+threads, started at 06:00. Its netlist has 44,909 cells (56.34% in the
+outline). Its tree stage read -23.0 ps after repair, against -35.8 ps in r22
+and -42.2 ps in r23. At global route it read -66.7 ps after repair (TNS
+-6.13 ns, 0 overflow). After the repair the clock edits at global route
+reported a register skew of 125.8 ps at SS and port-register offsets up to
++84.9 ps at ``u_tagged/g_flags[2]`` (limit 62.5 ps), against 95.0 ps and
+-50.0 ps in r22, and the upsizing of the late branches did not bring them
+back. With the constraints read again on the global-route database, the
+worst path is::
+
+    redir_valid (in)                                           input external delay 685.0 at 1107.1
+    u_history/place14419/Y (BUFx12f, fanout 30)                1442.8
+    .../g_word[4].g_group[1].u_control_select/_08_/Y (AO21x2)  1523.9
+    u_history/g_thread[1].g_word[4].bits[10]$_SDFFE_PN0P_/D    1591.4, required 1542.4, slack -49.0
+
+The picture of r24's global-route database (runs/r24_grt.png, cells
+coloured by unit) shows the history (blue) across the south of the block,
+about 180 um wide, and the fetch loop (red), where the cancel is decoded
+from ``redir_valid``, north of it between the SRAM columns.
+
+The selects a group of eight bits took the fanout after the select from
+about 85 ps to 26 ps, but the cancel itself now reaches 528 selects of a
+thread spread over the history's area (a 58 ps wire between two of its
+buffers), and the word clocks arrive 67 ps before the reference register of
+the port budget.
+
+Diagnosis
+=========
+
+In r22 to r24 the redirect path into the history bits is 442 to 484 ps
+long after the 685 ps input budget. With 40 ps of uncertainty and 23 ps of
+setup it leaves no room for the 67 to 96 ps by which the gated word clocks
+arrive before the reference register. Moving the select within the history
+changes where the fanout lies but not its size: every bit that the
+override's restore can write or clear must see the cancel in the cycle of
+the redirect. A cancel that takes effect one cycle later, from a register,
+would leave only a flop input on the port's path. The redirect would then
+repair from the registered state, undoing the override's cut of the queue
+and the one history bit that its restore wrote. Such a change has had no
+run yet.

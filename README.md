@@ -8,7 +8,7 @@ stored target with a 64-bit secret of the thread. It is implemented as one flat
 block on ASAP7 with OpenROAD-flow-scripts at 800 MHz at the aged slow corner,
 with ten SRAM macros.
 
-![bpu final database of run r19 (commit 38e03db), cells coloured by unit, macros grey](runs/r19_final.png)
+![bpu final database of run r19 (commit 38e03db, the RTL before the handshake and cancel mends), cells coloured by unit, macros grey](runs/r19_final.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and ordering
 rules are in [doc/interface.rst](doc/interface.rst), the review findings
@@ -17,51 +17,62 @@ the chip team's notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The block is **not signed off**. The sign-off command passes, and one
-project check fails: 72.88 um of clock-trunk wire and 291 vias below M5
-beyond pin access on 98 of 604 trunk nets (clock_layers). The specification
-calls the design signed off only when one run gives SIGNOFF PASS and the
-project's checks pass. The last whole run is r19, `make signoff` on a clean clone of
-commit 38e03db, whose sign-off step was run again on the same build at
-commit 6a36364 after the stale hold row had left
-[signoff/pending](signoff/pending)
-([runs/r19_hold_round.rst](runs/r19_hold_round.rst)). The later commits
-change no stage of the flow. The sign-off command ended with this line:
+The block is **not signed off**, and no whole run of the current RTL has
+reached sign-off. The RTL mends the key handshake through a core reset,
+drives `key_ack` from one flop and lets a redirect in an `ovr_` cycle of its
+thread cancel the override's restart (interface Section 2.4, specification
+Section 7.3). The bench runs override, core_reset, key_reset and redirect
+fail on the RTL of commit f9222d5 and pass on the current RTL. The cancel adds a path from `redir_valid` to every
+history bit that the restart can write, and that path misses setup at SS in
+each whole run of the mended RTL. Their figures are given in the following
+table (the flow's own reports; runs/r22_history_select.rst).
+
+| Run | Commit | Stage reached | Setup at SS | Worst endpoint |
+|---|---|---|---|---|
+| r22 | 2063cee | ECO stage, stopped in its last hold round (RSZ-0074) | -23.8 ps on the ECO's routed wires, hold -4.8 ps at FF | history bit, from `redir_valid` |
+| r23 | fc04f39 | global route, stopped | -60.1 ps after repair | history bit, from `redir_valid` |
+| r24 | 7ee743e | global route | -66.7 ps after repair | history bit, from `redir_valid` |
+
+The path is 442 to 484 ps long after the port's 685 ps budget, and the
+history's gated word clocks arrive 67 to 96 ps before the register that the
+budget is referred to. The record proposes a cancel that acts one cycle
+later from a register; it has had no run. The timing row in
+[signoff/pending](signoff/pending) gives these figures.
+
+The last final database is that of run r19, `make signoff` on a clean clone
+of commit 38e03db, whose sign-off step was run again on the same build at
+commit 6a36364 ([runs/r19_hold_round.rst](runs/r19_hold_round.rst)). Its RTL
+is that before the mends, and every figure below that names r19 describes
+that layout, not the current one. The sign-off command ended with this line:
 
     SIGNOFF PASS bpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 A run of the release bars (`signoff run signoff/bpu.toml --release`) on the
-same build ended with "SIGNOFF PASS bpu: 29 passed".
+same build ended with "SIGNOFF PASS bpu: 29 passed". In r19, setup, hold,
+the port-register skew and the transition limits were met in both modes at
+every corner, and the project's clock-wire-by-layer check failed: 72.88 um
+of clock-trunk wire and 291 vias below M5 beyond pin access on 98 of 604
+trunk nets, at most 4.32 um on one net
+([runs/r20_trunk_escapes.rst](runs/r20_trunk_escapes.rst) splits it by
+cause and judges three attempts on it). That row stays in
+[signoff/pending](signoff/pending) with r19's figure, since no later run has
+a final database. The project's other checks passed on r19: reset, scan
+shift through all eight chains, SLVT share, the abstract LEF, the timing
+models, and the floorplan and scan targets.
 
-Setup, hold, the port-register skew and the transition limits are met in both
-modes at every corner. The ECO stage now ends with a last hold and slew round
-on its own routed wires, which routes again only the nets it changes; in r19
-it added 34 hold buffers and took hold from -11.4 ps to met on its own
-extraction. The sign-off run now reads the functional mode with `scan_en`
-held low; up to r17 the Makefile passed it the flow's setting that freed
-`scan_en`, and r17's hold misses at SS were `scan_en` paths.
+The RTL is frozen at `HIST_LEN` 192. On the current RTL the testbench,
+mutant and coverage bars are met (`signoff run --only
+lock,design,bench,mutants,coverage`); the one surviving mutant is shown
+unobservable by the proof `formal-idle-read`. The floorplan places the
+outline fixed at RTL freeze, and the current netlist fills it to 56.34%
+(r24).
 
-The project's clock-wire-by-layer check stays open in
-[signoff/pending](signoff/pending): 72.88 um of clock-trunk wire below M5
-beyond pin access on 98 of 604 trunk nets, none over 4.32 um, after the
-attempts listed in the row. `make signoff` exits with an error while it
-fails. [runs/r20_trunk_escapes.rst](runs/r20_trunk_escapes.rst) splits that
-wire by cause and judges three attempts on the escapes at trunk pins on
-detailed routes of r19's tree database. None lowered the final figure (the
-best, r20c, left 86.33 um after the ECO's reroute and cost setup), so the
-flow stays r19's. With the split constraint files (commit ee84ef4, equal to
-r19's flow up to the tree) no whole run has been made yet; r19's figures are
-those of commit 38e03db. The project's other checks pass: reset, scan shift through all eight
-chains, SLVT share, the abstract LEF, the timing models, and the floorplan
-and scan targets. The RTL is frozen at `HIST_LEN` 192, and the testbench,
-mutant and coverage bars are met; the one surviving mutant is shown
-unobservable by the proof `formal-idle-read`.
+Every script under flow/ and scripts/ runs in `make signoff` except the two
+that draw the pictures (scripts/layout_picture.py and
+scripts/clock_picture.py). No ECO script or patch is kept outside the flow.
 
-Run r17 ([runs/r17_held_trunk_cells.rst](runs/r17_held_trunk_cells.rst))
-built commit d0a4e91, the same flow without the last hold round, and read
-hold -6.9 ps at SS and -2.2 ps at FF. Release 1.0 is commit ee61c33, built
-by run r14 ([runs/r14_release.rst](runs/r14_release.rst)) and not signed
-off.
+Release 1.0 is commit ee61c33, built by run r14
+([runs/r14_release.rst](runs/r14_release.rst)) and not signed off.
 
 The outline was fixed at RTL freeze and is given in the following table.
 
@@ -72,8 +83,9 @@ The outline was fixed at RTL freeze and is given in the following table.
 | die_area_um2 | 24,466.9 |
 
 The targets of the hand-off sheet against the figures of run r19 (commit
-38e03db) are given in the following table. Every timing and power figure
-rests on the typical-only SRAM views and is an estimate.
+38e03db) are given in the following table, with the bench's figures of the
+current RTL. Every timing and power figure rests on the typical-only SRAM
+views and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -86,9 +98,9 @@ rests on the typical-only SRAM views and is an estimate.
 | Static IR drop | 2% per rail | worst rail 0.96% (VSS, 6.70 mV) | r19 |
 | Placed cells | about 48,000 | 46,060 at placement; 53,653 standard cells in the final database with the tree, hold and repair buffers | r19 |
 | Power, bench workload at TT | | 66.34 mW, of which 55.20 mW in the macros | r19 |
-| Prediction slots lost | <= 0 | -237 (3,000 cycles, 2,453 predictions, 392 rewrites) | bench workload |
-| Update intake shortfall | <= 1 | 0 (1,500 updates in 3,000 cycles) | bench workload |
-| Override latency | <= 4 cycles | 3 edges, asserted in every bench run | bench |
+| Prediction slots lost | <= 0 | -227 (3,000 cycles, 2,447 predictions, 390 rewrites) | bench workload, current RTL |
+| Update intake shortfall | <= 1 | 0 (1,500 updates in 3,000 cycles) | bench workload, current RTL |
+| Override latency | <= 4 cycles | 3 edges, asserted in every bench run | bench, current RTL |
 
 ## Use
 
@@ -140,13 +152,17 @@ typical-only SRAM views and is an estimate.
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from the
 committed files. A stage reruns when the content of its sources or the value
 of its settings changes, not their dates, so a new checkout over a kept
-`build/` reruns only what changed. `make ci` took 10 minutes from a clean clone on eight threads (beside
-a detailed route of eight more), with the function checks beside the flow
-and the checks on the placed database side by side; one after the other they
-took 28 to 29 minutes. `make signoff` took 3 hours 35 minutes in run r19 on
-eight threads, most of it in the detailed route (62 minutes), the ECO stage
-with its full route (63 minutes) and its last hold round (36 minutes, two
-route sessions).
+`build/` reruns only what changed. The flow's stages run on `THREADS`
+threads, 12 unless it is given on make's command line, and a run repeats
+exactly only at the same count. `make ci` took 10 minutes from a clean clone
+on eight threads (beside a detailed route of eight more), with the function
+checks beside the flow and the checks on the placed database side by side;
+one after the other they took 28 to 29 minutes. `make signoff` took 3 hours
+35 minutes in run r19 on eight threads, most of it in the detailed route (62
+minutes), the ECO stage with its full route (63 minutes) and its last hold
+round (36 minutes, two route sessions). On twelve threads, run r22 took 21
+minutes to the tree, 39 to the global route, 82 to the detailed route and
+132 to the end of the ECO's route, its ECO stage beside run r23.
 
 ## Open items
 
