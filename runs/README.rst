@@ -50,6 +50,8 @@ r21c    6971feb      192       global route         -52.6      not kept   -44.9 
 r22     2063cee      192       ECO stage            -23.8      -0.60      -4.8 ps   0           0      6,842.9
 r23     fc04f39      192       global route         -60.1      -8.94      met       0           n/a    6,957.4
 r24     7ee743e      192       global route         -66.7      -6.13      met       0           n/a    6,876.2
+r25a    none         192       global route         -3.2       -0.004     met       0           n/a    n/a
+r25b    none         192       global route         -87.7      -8.91      met       0           n/a    n/a
 ======  ===========  ========  ===================  =========  =========  ========  ==========  =====  ===========
 
 r03 ran on an RTL that was not committed (see its record). r05 and r06 are
@@ -127,7 +129,10 @@ are that stage's report and its area that of the tree database (see the same
 record). r24 is ``make signoff`` on a clean clone of commit 7ee743e on eight
 threads; its figures are its global-route stage's report and its area that
 of the tree database (see the same record), and the picture of its
-global-route database is runs/r24_grt.png.
+global-route database is runs/r24_grt.png. r25a and r25b rerun r24's
+global-route stage in its build folder with delay buffers ahead of the
+history word gates (r25b: runs/r25_word_delay.patch), their figures the
+stage's report (see the same record).
 r09, the ECO
 stage of commit a2d925d on r08's database, ran on a build machine that was
 replaced before it ended; nothing of it was kept. "ep." counts

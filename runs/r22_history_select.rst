@@ -117,3 +117,36 @@ would leave only a flop input on the port's path. The redirect would then
 repair from the registered state, undoing the override's cut of the queue
 and the one history bit that its restore wrote. Such a change has had no
 run yet.
+
+Runs r25a and r25b
+==================
+
+Both rerun the global-route stage of r24 on its tree database, in r24's
+build folder on twelve threads, with delay buffers ahead of the clock pins
+of the fourteen history word gates, and neither is part of the flow. The
+pins' arrivals below are midway between the early and late arrival at SS.
+Part of the redirect path's loss is that spread itself: the budget's
+reference register is read late (422.1 ps on r24's global route) and the
+history bits early (355.3 ps).
+
+r25a put two BUFx4 ahead of every word gate. On r24's global-route database
+by placement estimate, the bits moved from -21.3 to +25.4 ps and the paths
+launched from them kept 231.8 ps, with hold into them at +5.2 ps at FF. The
+stage then read -3.2 ps after repair (TNS -3.9 ps), its worst endpoint a
+BTB address pin, but the latest history bits ended 95.8 ps after the mean
+arrival, over the 62.5 ps bound of the port registers.
+
+r25b (runs/r25_word_delay.patch) gives a word gate one BUFx4 a round, three
+rounds at most, while its latest bit stays 45 ps or less after the mean. On
+the global route three words of thread 0 took two buffers each and the other
+eleven none, since their latest bits already lay more than 20 ps after the
+mean, 30 ps above their earliest. Its setup repair ended at -5.9 ps (a BTB
+address pin), but the stage read -87.7 ps after its hold repair (217 cells
+resized, 10 buffers). r24 shows the same pattern: -20.3 ps at the end of
+the setup repair and -66.7 ps after the hold repair. In both, the branch of
+``u_tagged/g_flags[2]`` ends 84 to 85 ps after the mean, and the upsizing
+of its buffers at global route did not move it.
+
+The next run of this RTL needs the branch of ``u_tagged/g_flags[2]`` within
+the bound before the hold repair at global route, and a delay of the history
+words that stays within the port registers' bound.

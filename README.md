@@ -35,8 +35,13 @@ table (the flow's own reports; runs/r22_history_select.rst).
 
 The path is 442 to 484 ps long after the port's 685 ps budget, and the
 history's gated word clocks arrive 67 to 96 ps before the register that the
-budget is referred to. The record proposes a cancel that acts one cycle
-later from a register; it has had no run. The timing row in
+budget is referred to. Two reruns of r24's global route with delay
+buffers ahead of the history word gates (r25a, r25b) moved the misses to
+other paths, but put history bits 95.8 ps after the mean clock arrival
+(r25a, over the port registers' 62.5 ps bound) or lost 82 ps in the stage's
+hold repair, around a branch of `u_tagged/g_flags[2]` that ends 84 ps after
+the mean in r24's tree (r25b). The record also proposes a cancel that acts
+one cycle later from a register; it has had no run. The timing row in
 [signoff/pending](signoff/pending) gives these figures.
 
 The last final database is that of run r19, `make signoff` on a clean clone
