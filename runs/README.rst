@@ -127,7 +127,7 @@ runs/r22_history_select.rst). r23 is ``make signoff`` on a clean clone of
 commit fc04f39 on eight threads, stopped after its global route; its figures
 are that stage's report and its area that of the tree database (see the same
 record). r24 is ``make signoff`` on a clean clone of commit 7ee743e on eight
-threads; its figures are its global-route stage's report and its area that
+threads, stopped in its detailed route; its figures are its global-route stage's report and its area that
 of the tree database (see the same record), and the picture of its
 global-route database is runs/r24_grt.png. r25a and r25b rerun r24's
 global-route stage in its build folder with delay buffers ahead of the

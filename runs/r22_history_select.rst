@@ -77,7 +77,8 @@ Run r24
 =======
 
 Run r24 is ``make signoff`` on a clean clone of commit 7ee743e on eight
-threads, started at 06:00. Its netlist has 44,909 cells (56.34% in the
+threads, started at 06:00 and stopped in its detailed route at 06:58, so
+that r25a could use its build folder. Its netlist has 44,909 cells (56.34% in the
 outline). Its tree stage read -23.0 ps after repair, against -35.8 ps in r22
 and -42.2 ps in r23. At global route it read -66.7 ps after repair (TNS
 -6.13 ns, 0 overflow). After the repair the clock edits at global route

@@ -22,8 +22,8 @@ reached sign-off. The RTL mends the key handshake through a core reset,
 drives `key_ack` from one flop and lets a redirect in an `ovr_` cycle of its
 thread cancel the override's restart (interface Section 2.4, specification
 Section 7.3). The bench runs override, core_reset, key_reset and redirect
-fail on the RTL of commit f9222d5 and pass on the current RTL. The cancel adds a path from `redir_valid` to every
-history bit that the restart can write, and that path misses setup at SS in
+fail on the RTL of commit f9222d5 and pass on the current RTL. The cancel
+adds a path from `redir_valid` to every history bit that the restart can write, and that path misses setup at SS in
 each whole run of the mended RTL. Their figures are given in the following
 table (the flow's own reports; runs/r22_history_select.rst).
 
@@ -31,7 +31,7 @@ table (the flow's own reports; runs/r22_history_select.rst).
 |---|---|---|---|---|
 | r22 | 2063cee | ECO stage, stopped in its last hold round (RSZ-0074) | -23.8 ps on the ECO's routed wires, hold -4.8 ps at FF | history bit, from `redir_valid` |
 | r23 | fc04f39 | global route, stopped | -60.1 ps after repair | history bit, from `redir_valid` |
-| r24 | 7ee743e | global route | -66.7 ps after repair | history bit, from `redir_valid` |
+| r24 | 7ee743e | global route, stopped in the detailed route | -66.7 ps after repair | history bit, from `redir_valid` |
 
 The path is 442 to 484 ps long after the port's 685 ps budget, and the
 history's gated word clocks arrive 67 to 96 ps before the register that the
