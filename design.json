@@ -5,6 +5,7 @@
     "rtl/bpu_sync.sv",
     "rtl/bpu_clock_gate.sv",
     "rtl/bpu_late_select.sv",
+    "rtl/bpu_late_and.sv",
     "rtl/bpu_sram_256x64.sv",
     "rtl/bpu_sram_64x256.sv",
     "rtl/bpu_regfile_64x64.sv",

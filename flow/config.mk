@@ -139,6 +139,11 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # the spread of the routed slews over this estimate (route_finish.tcl)
 export ROUTE_SLEW_MARGIN       = 25
 
+# Setup margin of the second repair at global route, in ps, for the step from
+# this estimate to the routed and extracted wires (route_finish.tcl): r22 read
+# -5.3 ps here and -23.8 ps after the ECO's reroute
+export ROUTE_SETUP_MARGIN      = 20
+
 #------------------------------------------------------------------------------
 # ECO on the routed database
 #------------------------------------------------------------------------------

@@ -129,6 +129,33 @@ detailed_placement -max_displacement $legal_reach
 # last route (trunk_rows.tcl)
 trunk_cells_off_strap_rows $block $::trunk_strap_margin
 global_route -end_incremental -congestion_report_file $reports/congestion_post_repair_timing.rpt
+
+#------------------------------------------------------------------------------
+# Second repair on the routes of the first repair's nets
+#------------------------------------------------------------------------------
+# The setup repair judges the nets that it makes before they are routed. In
+# r25b it ended at -5.9 ps, and the same database read -87.7 ps once the
+# incremental route had drawn them (r24: -20.3 and -66.7 ps): a buffer that
+# the repair put in the fetch loop drove 35.4 fF to the history, with
+# 80.3 ps of wire delay and 241.5 ps of slew at its far load, on the path
+# from redir_valid. So slews and setup are repaired once more on the routed
+# nets, setup with a margin of ROUTE_SETUP_MARGIN ps for the step from this
+# estimate to the detailed route.
+estimate_parasitics -global_routing
+report_corner_timing "after the first repair at global route" $reports/5_1_grt_timing_first.rpt
+repair_design_helper
+global_route -start_incremental
+detailed_placement -max_displacement $legal_reach
+global_route -end_incremental -congestion_report_file $reports/congestion_second_repair_design.rpt
+estimate_parasitics -global_routing
+set ::env(SETUP_SLACK_MARGIN) $::env(ROUTE_SETUP_MARGIN)
+sta::set_crpr_enabled 0
+repair_timing_helper -setup
+sta::set_crpr_enabled 1
+global_route -start_incremental
+detailed_placement -max_displacement $legal_reach
+trunk_cells_off_strap_rows $block $::trunk_strap_margin
+global_route -end_incremental -congestion_report_file $reports/congestion_second_repair_timing.rpt
 global_connect
 
 

@@ -304,9 +304,20 @@ module bpu_fetch_loop
     // override's own cycle does: the fetch target queue drops that transfer,
     // so the queue and the history stay as they were before the override.
     // The redirect arrives late, so the cancel only selects between results
-    // computed with and without the request.
+    // computed with and without the request, and redir_valid passes one gate
+    // to reach it.
+    logic cancel_armed;
+
+    assign cancel_armed = rst_core & override_q;
+
+    bpu_late_and u_cancel (
+      .late   (redir_valid),
+      .match  (redir_tid == 1'(t)),
+      .armed  (cancel_armed),
+      .result (request_cancel[t])
+    );
+
     assign request_valid[t]  = request_q;
-    assign request_cancel[t] = override_q & redirect_thread[t];
     assign request_id[t]    = request_id_q;
 
     // The thread's stored address is the request's address in the cycle
