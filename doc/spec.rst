@@ -1090,8 +1090,9 @@ Run                 Content
                     redirects in the ``ovr_`` cycle naming the next delivered block, with
                     training of the kept blocks and a packet naming a free entry in that cycle
 ``redirect``        repair, start after reset and rekey, redirects on trained entries, redirect
-                    against override in one cycle and in consecutive cycles, redirects naming
-                    a queue entry that training has already freed
+                    against override in one cycle and in consecutive cycles, two redirects of
+                    one thread in consecutive cycles whose second names a block that the
+                    first has freed, redirects naming a queue entry that training has freed
 ``rekey``           rekey of one thread while the other runs, redirect before and after the install
 ``core_reset``      core reset alone in mid-traffic, nothing predicted before the key is installed,
                     one- and two-cycle core resets swept across 24 key handshakes, each thread

@@ -474,6 +474,7 @@ module bpu_tb;
   int   younger_percent;     // redirects in an ovr_ cycle naming the next delivered block
   int   replay_percent;      // random refetch redirects, per thousand cycles
   logic stale_armed [2];     // a redirect naming a freed entry is due
+  logic pair_armed [2];      // a redirect pair is due after the next correct block
   int   hold_cycles;         // the update channel offers nothing
   int   r1_phase [2];
   int   r1_count [2];
@@ -509,9 +510,15 @@ module bpu_tb;
   int          n_repair;
   int          n_reinstall;
   int          n_free;
+  int          n_pair;
+  int          n_pair_restart;
   int          collide_next [2];
   logic        younger_armed [2];
   logic [4:0]  younger_id [2];
+  int          pair_next [2];
+  logic [4:0]  pair_first_id [2];
+  logic [4:0]  pair_second_id [2];
+  logic        pair_watch [2];
 
   function automatic void ftq_flush(input int t);
     ftq_count[t] = 0;
@@ -574,6 +581,9 @@ module bpu_tb;
     r1_phase[t]        = 0;
     live_since[t]      = -1;
     younger_armed[t]   = 1'b0;
+    pair_armed[t]      = 1'b0;
+    pair_next[t]       = 0;
+    pair_watch[t]      = 1'b0;
   endfunction
 
   // Execute the oldest block of a thread, without side effects
@@ -716,6 +726,7 @@ module bpu_tb;
     logic [4:0]  redirect_ckpt;
     logic [47:0] redirect_va;
     logic        redirect_known;
+    logic        pair_second;
     logic        transfer;
     int          t;
     int          found;
@@ -750,6 +761,7 @@ module bpu_tb;
       redirect_ckpt  = '0;
       redirect_va    = '0;
       redirect_known = 1'b0;
+      pair_second    = 1'b0;
 
       if (!check_core) begin
         redir_valid = 1'b0;
@@ -854,6 +866,23 @@ module bpu_tb;
           end
           dir_head  = (dir_head + 1) % 8;
           dir_count = dir_count - 1;
+        end
+
+        // Second redirect of a pair, naming a block that the first one's cut
+        // has freed. The thread restarts with every entry free, so its queued
+        // packets and the ids it has trained are dropped here.
+        for (int i = 0; i < 2 && !redirect; i++) begin
+          if (pair_next[i] == cyc && run_thread[i] == 1 && !wait_start[i]) begin
+            redirect       = 1'b1;
+            redirect_tid   = 1'(i);
+            redirect_va    = arch_pc[i];
+            redirect_ckpt  = pair_second_id[i];
+            redirect_known = 1'b1;
+            pair_second    = 1'b1;
+            n_pair++;
+            packets_flush(i);
+            trained_valid[i] = '0;
+          end
         end
 
         // Redirect with an override in flight, or the cycle after it
@@ -1000,6 +1029,21 @@ module bpu_tb;
             redirect_ckpt  = e.id;
             redirect_known = 1'b1;
           end
+
+          // First redirect of a pair: a refetch after a correct block while
+          // a younger block is delivered, which its cut frees
+          if (!r.mispredict && !redirect && pair_armed[t] && ftq_count[t] > 0 && run_thread[t] == 1 &&
+              r1_phase[t] == 0 && !stale_armed[t]) begin
+            redirect          = 1'b1;
+            redirect_tid      = 1'(t);
+            redirect_va       = r.next_va;
+            redirect_ckpt     = e.id;
+            redirect_known    = 1'b1;
+            pair_armed[t]     = 1'b0;
+            pair_next[t]      = cyc + 1;
+            pair_first_id[t]  = e.id;
+            pair_second_id[t] = ftq[t][(ftq_head[t] + ftq_count[t] - 1) % FTQ_SIZE].id;
+          end
         end
 
         //------------------------------------------------------------------
@@ -1087,6 +1131,9 @@ module bpu_tb;
               fail($sformatf("thread %0d delivered %h where its path continues at %h", t, d_pred_va, expect_va[t]));
             if (expect_id_valid[t] && d_pred_id != expect_id[t])
               fail($sformatf("thread %0d delivered queue id %0d where %0d follows", t, d_pred_id, expect_id[t]));
+            if (pair_watch[t] && d_pred_id == expect_id[t])
+              n_pair_restart++;
+            pair_watch[t] = 1'b0;
             if (ftq_count[t] == FTQ_SIZE) begin
               fail("fetch target queue model overflow");
             end else begin
@@ -1141,6 +1188,12 @@ module bpu_tb;
           expect_id_valid[t] = redirect_known;
           expect_id[t]       = redirect_ckpt + 5'd1;
           collide_next[t]    = 0;
+          pair_watch[t]      = pair_second;
+
+          // After a pair the next block takes the entry after the first
+          // redirect's block, where that redirect's cut left the tail
+          if (pair_second)
+            expect_id[t] = pair_first_id[t] + 5'd1;
         end
 
         //------------------------------------------------------------------
@@ -1859,6 +1912,9 @@ module bpu_tb;
                n_younger, n_repair, n_free);
     if (n_reinstall > 0)
       $display("NOTE %0d threads started at key_ack after a core reset in a key handshake", n_reinstall);
+    if (n_pair > 0)
+      $display("NOTE %0d redirect pairs in consecutive cycles, the second naming a younger block, %0d restarts after the first one's block",
+               n_pair, n_pair_restart);
     if (n_pred < 100)
       fail("fewer than 100 blocks delivered");
     if (fail_count == 0)
@@ -1937,6 +1993,11 @@ module bpu_tb;
       live_since[t]      = -1;
       younger_armed[t]   = 1'b0;
       younger_id[t]      = '0;
+      pair_armed[t]      = 1'b0;
+      pair_next[t]       = 0;
+      pair_first_id[t]   = '0;
+      pair_second_id[t]  = '0;
+      pair_watch[t]      = 1'b0;
       watch_armed[t]     = 1'b0;
       watch_done[t]      = 1'b0;
       watch_va[t]        = '0;
@@ -1997,6 +2058,8 @@ module bpu_tb;
     n_repair          = 0;
     n_reinstall       = 0;
     n_free            = 0;
+    n_pair            = 0;
+    n_pair_restart    = 0;
     table_key         = '0;
     table_enables     = 3'b111;
     table_thresholds  = '0;
@@ -2092,6 +2155,12 @@ module bpu_tb;
         replay_percent = 0;
         cycles(200);
 
+        // Redirect pairs of one thread in consecutive cycles
+        for (int i = 0; i < 8; i++) begin
+          pair_armed[i % 2] = 1'b1;
+          cycles(60);
+        end
+
         // Redirects naming a freed entry, with the update channel paused after each
         for (int i = 0; i < 6; i++) begin
           stale_armed[i % 2] = 1'b1;
@@ -2101,6 +2170,8 @@ module bpu_tb;
         if (n_r1 < 4 || n_collide < 10 || n_stale < 5)
           fail($sformatf("directed redirects not reached: %0d on trained entries, %0d with overrides, %0d on freed entries",
                          n_r1, n_collide, n_stale));
+        if (n_pair < 6 || n_pair_restart < 6)
+          fail($sformatf("redirect pairs not reached: %0d sent, %0d restarts delivered", n_pair, n_pair_restart));
       end
 
       "rekey": begin
