@@ -231,6 +231,8 @@ install of a key against a redirect           the install wins and the redirect 
 redirect naming a live entry                  the history is repaired from the entry, younger entries are freed
 redirect naming a trained entry               the entry stays live after its own training, so this is the live case
 redirect naming a free entry                  the thread restarts with its history cleared and every entry freed
+redirects of one thread in consecutive        the second acts on the queue and history that the first has left, so a block
+cycles                                        that the first has freed is a free entry
 packet naming a free entry                    dropped
 packet and redirect of one thread, one cycle  the queue is cut by the redirect first, then the packet is checked against it
 core reset alone                              every core port is idle during reset, keys invalid afterwards, 256-cycle sweep
