@@ -890,6 +890,13 @@ the global-route estimate at the median and 1.302 times at the 99th
 percentile, so the limit holds on the routed wires below 120 / 1.302 = 92 ps
 by estimate.
 
+Setup is then repaired, and after the incremental route of the repairs'
+nets the stage repairs slews and setup a second time on those routes, setup
+to a margin of 20 ps. The first repair judges its new nets before they are
+routed: in run r25b it ended at -5.9 ps and the stage then read -87.7 ps,
+with one new net from the fetch loop to the history at 80.3 ps of wire
+delay. In run r26 the stage read met after both repairs.
+
 The global router takes off the M6 tracks inside a power strap but not those
 within a wire's half width and spacing of it. It counted two to four tracks
 free in the gcell rows of each VDD and VSS strap pair, where one fits at the

@@ -52,6 +52,8 @@ r23     fc04f39      192       global route         -60.1      -8.94      met   
 r24     7ee743e      192       global route         -66.7      -6.13      met       0           n/a    6,876.2
 r25a    none         192       global route         -3.2       -0.004     met       0           n/a    n/a
 r25b    none         192       global route         -87.7      -8.91      met       0           n/a    n/a
+r26     c35ab2c      192       GDS, sign-off run    +8.0       0          met       0           0      7,246.1
+r27     ace1b97      192       ECO stage, stopped   +2.8       0          -4.3 ps   0           0      n/a
 ======  ===========  ========  ===================  =========  =========  ========  ==========  =====  ===========
 
 r03 ran on an RTL that was not committed (see its record). r05 and r06 are
@@ -133,6 +135,14 @@ global-route database is runs/r24_grt.png. r25a and r25b rerun r24's
 global-route stage in its build folder with delay buffers ahead of the
 history word gates (r25b: runs/r25_word_delay.patch), their figures the
 stage's report (see the same record).
+r26 is ``make signoff`` on a clean clone of commit c35ab2c and r27 on a
+clean clone of commit ace1b97, each on twelve threads, r27 started beside
+r26's ECO stage. The two commits build the same flow. r26's figures are its
+sign-off command's, which failed it on the port-register skew (67.9 ps at
+SS) and on a stale pending row (see runs/r26_cancel_gate.rst); the picture
+of its final database is runs/r26_final.png. r27 was stopped in its ECO
+stage; its figures are those of its routed database before the ECO (the
+ECO's first reading, hold at FF).
 r09, the ECO
 stage of commit a2d925d on r08's database, ran on a build machine that was
 replaced before it ended; nothing of it was kept. "ep." counts

@@ -8,7 +8,7 @@ stored target with a 64-bit secret of the thread. It is implemented as one flat
 block on ASAP7 with OpenROAD-flow-scripts at 800 MHz at the aged slow corner,
 with ten SRAM macros.
 
-![bpu final database of run r19 (commit 38e03db, the RTL before the handshake and cancel mends), cells coloured by unit, macros grey](runs/r19_final.png)
+![bpu final database of run r26 (commit c35ab2c), cells coloured by unit, macros grey](runs/r26_final.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and ordering
 rules are in [doc/interface.rst](doc/interface.rst), the review findings
@@ -17,64 +17,57 @@ the chip team's notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The block is **not signed off**, and no whole run of the current RTL has
-reached sign-off. The RTL mends the key handshake through a core reset,
-drives `key_ack` from one flop and lets a redirect in an `ovr_` cycle of its
-thread cancel the override's restart (interface Section 2.4, specification
-Section 7.3). The bench runs override, core_reset, key_reset and redirect
-fail on the RTL of commit f9222d5 and pass on the current RTL. The cancel
-adds a path from `redir_valid` to every history bit that the restart can write, and that path misses setup at SS in
-each whole run of the mended RTL. Their figures are given in the following
-table (the flow's own reports; runs/r22_history_select.rst).
+The block is **not signed off**. The last whole run is r26, `make signoff` on
+a clean clone of commit c35ab2c on twelve threads
+([runs/r26_cancel_gate.rst](runs/r26_cancel_gate.rst)). Its RTL and flow
+are those of the current commit. The later commits add a bench phase and a
+fault case, remove a stale row of [signoff/pending](signoff/pending) and
+update the documents. The sign-off command ended with this line:
 
-| Run | Commit | Stage reached | Setup at SS | Worst endpoint |
-|---|---|---|---|---|
-| r22 | 2063cee | ECO stage, stopped in its last hold round (RSZ-0074) | -23.8 ps on the ECO's routed wires, hold -4.8 ps at FF | history bit, from `redir_valid` |
-| r23 | fc04f39 | global route, stopped | -60.1 ps after repair | history bit, from `redir_valid` |
-| r24 | 7ee743e | global route, stopped in the detailed route | -66.7 ps after repair | history bit, from `redir_valid` |
+    SIGNOFF FAIL bpu (not signed off): 26 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The path is 442 to 484 ps long after the port's 685 ps budget, and the
-history's gated word clocks arrive 67 to 96 ps before the register that the
-budget is referred to. Two reruns of r24's global route with delay
-buffers ahead of the history word gates (r25a, r25b) moved the misses to
-other paths, but put history bits 95.8 ps after the mean clock arrival
-(r25a, over the port registers' 62.5 ps bound) or lost 82 ps in the stage's
-hold repair, around a branch of `u_tagged/g_flags[2]` that ends 84 ps after
-the mean in r24's tree (r25b). The record also proposes a cancel that acts
-one cycle later from a register; it has had no run. The timing row in
-[signoff/pending](signoff/pending) gives these figures.
+Two items failed. The port-register skew of `clk` is 67.9 ps at SS against
+the bound of 62.5 ps, with 147 of the 1,302 port registers over it, every
+one a history bit of thread 0. The ECO's clock edits had left every register
+within 55 ps of the mean on the first route's extraction, and the ECO's
+reroute of every clock net moved them (393 registers more than 55 ps from
+the mean on the final extraction). The slack item failed only on the row of
+signoff/pending that named the earlier setup misses, which commit ace1b97
+removes. Setup, hold and the transition limits are met in both modes at
+every corner, setup by 8.0 ps at SS. The project's clock-wire-by-layer
+check fails as before, with 101.27 um of clock-trunk wire and 302 vias below
+M5 beyond pin access on 101 of 573 trunk nets. Both open items stand in
+[signoff/pending](signoff/pending) with these figures.
 
-The last final database is that of run r19, `make signoff` on a clean clone
-of commit 38e03db, whose sign-off step was run again on the same build at
-commit 6a36364 ([runs/r19_hold_round.rst](runs/r19_hold_round.rst)). Its RTL
-is that before the mends, and every figure below that names r19 describes
-that layout, not the current one. The sign-off command ended with this line:
+Run r27, `make signoff` on a clean clone of commit ace1b97, diverged from
+r26 by 0.1 ps of negative slack in the global route's setup repair and was
+stopped in its ECO stage, before a final database.
 
-    SIGNOFF PASS bpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+The RTL mends the key handshake through a core reset, drives `key_ack` from
+one flop and lets a redirect in an `ovr_` cycle of its thread cancel the
+override's restart (interface Section 2.4, specification Section 7.3). The
+bench runs override, core_reset, key_reset and redirect fail on the RTL of
+commit f9222d5 and pass on the current RTL. The cancel reaches every history
+bit that the restart can write. Since commit c35ab2c it passes one kept
+three-input AND after `redir_valid`, and the global-route stage repairs slews
+and setup a second time on the routes of the first repair's nets. Runs r22
+to r24 missed setup on that path by 23.8 to 66.7 ps
+([runs/r22_history_select.rst](runs/r22_history_select.rst)).
 
-A run of the release bars (`signoff run signoff/bpu.toml --release`) on the
-same build ended with "SIGNOFF PASS bpu: 29 passed". In r19, setup, hold,
-the port-register skew and the transition limits were met in both modes at
-every corner, and the project's clock-wire-by-layer check failed: 72.88 um
-of clock-trunk wire and 291 vias below M5 beyond pin access on 98 of 604
-trunk nets, at most 4.32 um on one net
-([runs/r20_trunk_escapes.rst](runs/r20_trunk_escapes.rst) splits it by
-cause and judges three attempts on it). That row stays in
-[signoff/pending](signoff/pending) with r19's figure, since no later run has
-a final database. The project's other checks passed on r19: reset, scan
-shift through all eight chains, SLVT share, the abstract LEF, the timing
-models, and the floorplan and scan targets.
-
-The RTL is frozen at `HIST_LEN` 192. On the current RTL the testbench,
-mutant and coverage bars are met (`signoff run --only
+The RTL is frozen at `HIST_LEN` 192. The testbench, mutant and coverage bars
+are met on the current commit (`signoff run --only
 lock,design,bench,mutants,coverage`); the one surviving mutant is shown
-unobservable by the proof `formal-idle-read`. The floorplan places the
-outline fixed at RTL freeze, and the current netlist fills it to 56.34%
-(r24).
+unobservable by the proof `formal-idle-read`. In r26 a second mutant
+survived (`override_q` stuck at 1 in the cancel's enable), which the
+redirect run's phase of commit 5d1c01f now catches. The
+floorplan places the outline fixed at RTL freeze, and r26's netlist of
+45,628 cells fills it to 56.84%.
 
 Every script under flow/ and scripts/ runs in `make signoff` except the two
 that draw the pictures (scripts/layout_picture.py and
-scripts/clock_picture.py). No ECO script or patch is kept outside the flow.
+scripts/clock_picture.py). One patch is kept outside the flow:
+runs/r25_word_delay.patch, which applies to flow/route_finish.tcl at commit
+7ee743e and was run only on r24's global route.
 
 Release 1.0 is commit ee61c33, built by run r14
 ([runs/r14_release.rst](runs/r14_release.rst)) and not signed off.
@@ -87,24 +80,23 @@ The outline was fixed at RTL freeze and is given in the following table.
 | Core | 193.536 x 119.340 um |
 | die_area_um2 | 24,466.9 |
 
-The targets of the hand-off sheet against the figures of run r19 (commit
-38e03db) are given in the following table, with the bench's figures of the
-current RTL. Every timing and power figure rests on the typical-only SRAM
-views and is an estimate.
+The targets of the hand-off sheet against the figures of run r26 (commit
+c35ab2c) are given in the following table. Every timing and power figure
+rests on the typical-only SRAM views and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, aged SS with OCV | WNS >= 0 | +13.7 ps at SS in func (redir_tid to a BTB address pin); met in shift and at TT and FF | r19 |
-| Hold, SS and FF | >= 0 | +10.6 ps at FF, +26.3 ps at SS and +19.0 ps at TT, in both modes | r19 |
-| Port-register skew | 5% of the period (62.5 ps) | 52.1 ps at SS, 41.7 at TT, 36.5 at FF, all 814 port registers of clk within | r19 |
-| Transition, data / clock | 120 / 70 ps | met at every corner (worst data pin 118.6 ps at SS, register clock pin 57.6 ps at TT) | r19 |
-| SLVT share | <= 35% of cells | 2.5% (1,368 of 53,653 standard cells) | r19 |
-| Clock-trunk wire below M5 | pin access only | 72.88 um and 291 vias beyond pin access on 98 of 604 trunk nets, open | r19 |
-| Static IR drop | 2% per rail | worst rail 0.96% (VSS, 6.70 mV) | r19 |
-| Placed cells | about 48,000 | 46,060 at placement; 53,653 standard cells in the final database with the tree, hold and repair buffers | r19 |
-| Power, bench workload at TT | | 66.34 mW, of which 55.20 mW in the macros | r19 |
-| Prediction slots lost | <= 0 | -227 (3,000 cycles, 2,447 predictions, 390 rewrites) | bench workload, current RTL |
-| Update intake shortfall | <= 1 | 0 (1,500 updates in 3,000 cycles) | bench workload, current RTL |
+| Setup, aged SS with OCV | WNS >= 0 | +8.0 ps at SS in func (a base choice row register to a BTB address pin); met in shift and at TT and FF | r26 |
+| Hold, SS and FF | >= 0 | +10.9 ps at FF, +22.8 ps at SS and +19.0 ps at TT, in both modes | r26 |
+| Port-register skew | 5% of the period (62.5 ps) | 67.9 ps at SS, not met, 147 of 1,302 port registers of clk over; 49.5 ps at TT and 40.8 ps at FF, met | r26 |
+| Transition, data / clock | 120 / 70 ps | met at every corner (worst data pin 117.1 ps at SS, register clock pin 47.2 ps at TT) | r26 |
+| SLVT share | <= 35% of cells | 2.7% (1,493 of 55,675 standard cells) | r26 |
+| Clock-trunk wire below M5 | pin access only | 101.27 um and 302 vias beyond pin access on 101 of 573 trunk nets, open | r26 |
+| Static IR drop | 2% per rail | worst rail 0.96% (VSS, 6.70 mV) | r26 |
+| Placed cells | about 48,000 | 47,753 at placement; 55,675 standard cells in the final database with the tree, hold and repair buffers | r26 |
+| Power, bench workload at TT | | 66.51 mW, of which 55.19 mW in the macros | r26 |
+| Prediction slots lost | <= 0 | -227 (3,000 cycles, 2,447 predictions, 390 rewrites) | r26, bench workload |
+| Update intake shortfall | <= 1 | 0 (1,500 updates in 3,000 cycles) | r26, bench workload |
 | Override latency | <= 4 cycles | 3 edges, asserted in every bench run | bench, current RTL |
 
 ## Use
@@ -149,8 +141,8 @@ build/flow/views. The chip team's notes on the block are in
 annotates every delay arc with its derate before it writes a model. The
 models of r11 and earlier were written without and read up to 68 ps
 optimistic on setup at SS; they must be rebuilt. The models' clock-to-output
-tables leave out the block's own wire to the output pin and read up to 18 ps
-under the block at SS (9 ps at FF) at the SDC's 4 fF, so they are estimates
+tables leave out the block's own wire to the output pin and read up to 17 ps
+under the block at SS (8 ps at FF) in r26 at the SDC's 4 fF, so they are estimates
 on the output side. Every timing figure of the models rests on the
 typical-only SRAM views and is an estimate.
 
@@ -158,16 +150,19 @@ typical-only SRAM views and is an estimate.
 committed files. A stage reruns when the content of its sources or the value
 of its settings changes, not their dates, so a new checkout over a kept
 `build/` reruns only what changed. The flow's stages run on `THREADS`
-threads, 12 unless it is given on make's command line, and a run repeats
-exactly only at the same count. `make ci` took 10 minutes from a clean clone
-on eight threads (beside a detailed route of eight more), with the function
-checks beside the flow and the checks on the placed database side by side;
-one after the other they took 28 to 29 minutes. `make signoff` took 3 hours
-35 minutes in run r19 on eight threads, most of it in the detailed route (62
-minutes), the ECO stage with its full route (63 minutes) and its last hold
-round (36 minutes, two route sessions). On twelve threads, run r22 took 21
-minutes to the tree, 39 to the global route, 82 to the detailed route and
-132 to the end of the ECO's route, its ECO stage beside run r23.
+threads, 12 unless it is given on make's command line. Runs r26 and r27, both
+on twelve threads from commits with the same RTL and flow, wrote the same
+databases up to the tree and diverged in the global route's setup repair,
+where their running totals of negative slack first differed by 0.1 ps.
+`make ci` took 10 minutes from a clean clone on eight threads (beside a
+detailed route of eight more), with the function checks beside the flow and
+the checks on the placed database side by side; one after the other they
+took 28 to 29 minutes. `make signoff` took 3 hours 37 minutes in run r26 on
+twelve threads, with run r27 beside it from r26's ECO stage on. Its stage
+logs end 12 minutes after the start (clock tree), then at 35 (global route),
+95 (detailed route), 155 (ECO with its full route), 192 (last hold round,
+one route session) and 197 (final report), and the views and the sign-off
+took the last 20 minutes.
 
 ## Open items
 
