@@ -54,6 +54,7 @@ r25a    none         192       global route         -3.2       -0.004     met   
 r25b    none         192       global route         -87.7      -8.91      met       0           n/a    n/a
 r26     c35ab2c      192       GDS, sign-off run    +8.0       0          met       0           0      7,246.1
 r27     ace1b97      192       ECO stage, stopped   +2.8       0          -4.3 ps   0           0      n/a
+r28     none         192       ECO stage, stopped   +7.1       0          -18.0 ps  0           0      n/a
 ======  ===========  ========  ===================  =========  =========  ========  ==========  =====  ===========
 
 r03 ran on an RTL that was not committed (see its record). r05 and r06 are
@@ -142,7 +143,10 @@ sign-off command's, which failed it on the port-register skew (67.9 ps at
 SS) and on a stale pending row (see runs/r26_cancel_gate.rst); the picture
 of its final database is runs/r26_final.png. r27 was stopped in its ECO
 stage; its figures are those of its routed database before the ECO (the
-ECO's first reading, hold at FF).
+ECO's first reading, hold at FF). r28 reran r26's ECO stage in a copy of
+r26's build folder with the clock nets' wires kept (not committed) and was
+stopped after the ECO's route; its figures are that route's extraction
+before the last hold round (hold at FF, see the same record).
 r09, the ECO
 stage of commit a2d925d on r08's database, ran on a build machine that was
 replaced before it ended; nothing of it was kept. "ep." counts

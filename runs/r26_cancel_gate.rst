@@ -96,16 +96,17 @@ that the first has freed) and a fault case of the model; the function
 checks on that commit catch mutant 94 in the redirect run.
 
 The port registers over the bound are the 147 history bits of thread 0 in
-words 0, 1, 2, 3, 5 and 6. The ECO's clock edits were judged on the first
-route's extraction, where every register lay within 55 ps of the mean
-(344.9 ps), and the ECO then routed every clock net again
-(``ECO_KEEP_CLOCK_WIRES`` is 0). On r26's final extraction, read with the
-flow's own measure, 393 registers lie more than 55 ps from the mean of
-346.2 ps, among them the base predictor's choice rows 39 to 61 at up to
-+75.5 ps, which are no port registers. The branch of the worst history word
-passes a repeater that the ECO added for a slow clock net
-(``eco_0_clock_repeater_024846``, ten loads and 42.7 fF) ahead of the leaf
-buffer of the word gate.
+words 0, 1, 2, 3, 5 and 6. The ECO's clock edits, judged on the first
+route's extraction with the nets that they create estimated from placement,
+reported every register within 55 ps of the mean (344.9 ps), and the ECO
+then routed every clock net again (``ECO_KEEP_CLOCK_WIRES`` is 0). On r26's
+final extraction, read with the flow's own measure, 393 registers lie more
+than 55 ps from the mean of 346.2 ps, among them the base predictor's choice
+rows 39 to 61 at up to +75.5 ps, which are no port registers. The branch of
+the worst history word passes a repeater that the ECO added for a slow clock
+net (``eco_0_clock_repeater_024846``, ten loads and 42.7 fF) ahead of the
+leaf buffer of the word gate. Run r28 (below) shows that the reroute of the
+clock nets is not the cause.
 
 The project's own checks passed except the clock wire by layer (101.27 um
 of trunk wire and 302 vias below M5 beyond pin access on 101 of 573 trunk
@@ -146,7 +147,29 @@ database read +2.8 ps of setup and -4.3 ps of hold at FF before the ECO
 (r26: +5.2 and -3.4 ps). The ECO's clock edits again left every register
 within 55 ps of the mean (344.5 ps) before the ECO's route. Since its ECO
 would route every clock net again as r26's did, r27 was stopped in its ECO
-route at 12:46, and it made no final database and no sign-off.
+route at 12:46 to free the machine for r28, and it made no final database
+and no sign-off.
+
+Run r28
+=======
+
+Run r28 reran r26's ECO stage in a copy of r26's build folder with
+``ECO_KEEP_CLOCK_WIRES`` set to 1, a change that is not committed. 1,333
+clock nets kept their wires, and the ECO's route ended with 0 violations
+after six passes. On its extraction, before the last hold round, setup read
++7.1 ps at SS and hold -18.0 ps at FF, as in r26. The flow's own measure on
+that extraction put the mean at 347.5 ps, 387 registers more than 55 ps from
+it, and the worst history bit at +67.8 ps with 143 history bits over
+62.5 ps. Since ``make redo-eco`` then saw the changed setting and started
+the stage again, r28 was stopped there; it has no hold round, final database
+or sign-off.
+
+With the clock wires kept, the history bits end as late as in r26, so the
+reroute of the clock nets is not the cause. What remains are the ECO's own
+clock edits, whose new nets (the repeater on the slow clock net, the split
+leaves) are judged from placement estimates before they are routed, and the
+new signal wires beside the kept clock wires. r28 does not separate the
+two.
 
 Not measured
 ============
@@ -155,5 +178,6 @@ On r26's final extraction the flow's late-branch upsizing with a bound of
 45 ps (three rounds, 99 buffer swaps and no wires changed, in a session that was
 not saved) moved the worst history bit from +67.9 to +68.5 ps and left 80
 history bits over 62.5 ps, so upsizing the leaf buffers alone does not meet
-the bound. No run has tried a tighter bound for the ECO's gate moves or a
-clock round on the ECO's own extraction.
+the bound. No run has judged the ECO's clock edits on routed wires, tried a
+tighter bound for its gate moves, or held back the repeater on the slow
+clock net.

@@ -28,10 +28,16 @@ update the documents. The sign-off command ended with this line:
 
 Two items failed. The port-register skew of `clk` is 67.9 ps at SS against
 the bound of 62.5 ps, with 147 of the 1,302 port registers over it, every
-one a history bit of thread 0. The ECO's clock edits had left every register
-within 55 ps of the mean on the first route's extraction, and the ECO's
-reroute of every clock net moved them (393 registers more than 55 ps from
-the mean on the final extraction). The slack item failed only on the row of
+one a history bit of thread 0. The ECO's clock edits reported every register
+within 55 ps of the mean, with the nets that they create estimated from
+placement, and on the final extraction 393 registers lie more than 55 ps
+from the mean. Run r28, r26's ECO stage again with the clock nets' wires
+kept (not committed), left the history bits as late (+67.8 ps, 143 over the
+bound), so the ECO's reroute of the clock nets is not the cause. The worst
+history word's branch runs through a repeater that the ECO's own edits put
+on a slow clock net, and those edits judge the nets that they create from
+placement; no run has yet separated that from the effect of the new signal
+wires beside the kept clock wires. The slack item failed only on the row of
 signoff/pending that named the earlier setup misses, which commit ace1b97
 removes. Setup, hold and the transition limits are met in both modes at
 every corner, setup by 8.0 ps at SS. The project's clock-wire-by-layer
