@@ -933,7 +933,13 @@ as in r11. The ECO stage moves no cell for this.
 The ECO stage on the routed database reads the extracted wires and makes the
 same clock edits where those still miss, with a bound of 100 ps at a clock
 load pin and 55 ps for a late branch, and splits a leaf whose clock pin slew
-exceeds 65 ps at SS into groups 15 um across. Every signal wire is removed
+exceeds 65 ps at SS into groups 15 um across. A clock net with a slow load
+pin there first gets a larger driver, read on the extracted wires, and a
+repeater only where no larger driver brings the pin within the bound: in
+run r26 the ECO's repeater on one such net (105.3 ps) put a stage ahead of
+every word gate of thread 0's history and moved those registers about 19 ps
+later, to 67.9 ps after the mean at sign-off, where a BUFx12 driver read
+92.9 ps on the same wires. Every signal wire is removed
 before the repairs, and after the incremental global route the detailed
 router routes those nets from their global-route guides, as in the route
 stage, clock nets included. With ``ECO_KEEP_CLOCK_WIRES`` set, clock nets

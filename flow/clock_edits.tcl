@@ -132,7 +132,18 @@ proc clock_buffer {args} {
 # badly in a trial on r11's ECO database: a BUFx12 left 126 ps, a BUFx16f
 # 122 ps, and a BUFx16f with the other half split off put 19 registers of
 # the fast half more than 55 ps before the mean arrival.
-proc mend_slow_clock_nets {block bound reach label} {
+#
+# With resize_first, as in the ECO on extracted wires, the larger sizes of
+# the driver are tried first, each read on the same parasitics, and the
+# first that brings the worst load pin within the bound stays; a repeater
+# comes only where none does. A repeater adds a stage to every load behind
+# it, and its new nets are read from placement until the next extraction:
+# r26's ECO put a second BUFx8 after the one driving grt_0_clock_net_222889
+# (worst load pin 105.3 ps), ahead of the word gates of thread 0's history,
+# and moved those registers about 19 ps later, to 67.9 ps after the mean at
+# sign-off against the 62.5 ps bound. On r26's routed database a BUFx12 as
+# that driver read 92.9 ps there, and the history's latest register +41.3 ps.
+proc mend_slow_clock_nets {block bound reach label {resize_first 0}} {
   set edits 0
   set actions {}
   sta::worst_slack_cmd max
@@ -156,6 +167,26 @@ proc mend_slow_clock_nets {block bound reach label} {
     set master [[$inst getMaster] getName]
     if {$worst <= $bound || ![string match BUF* $master]} {
       continue
+    }
+    if {$resize_first && [dict exists $::clock_upsize $master]} {
+      set size $master
+      set after $worst
+      while {$after > $bound && [dict get $::clock_upsize $size] ne $size} {
+        set size [dict get $::clock_upsize $size]
+        replace_cell [$inst getName] $size
+        set after 0.0
+        foreach iterm $loads {
+          set after [expr {max($after, [get_property [get_pins [$iterm getName]] slew_max])}]
+        }
+      }
+      if {$after <= $bound} {
+        set ::clock_swapped 1
+        puts [format "%s: clock net %s, worst load pin %.1f ps, driver %s from %s to %s, %.1f ps" \
+          $label $name $worst [$inst getName] $master $size $after]
+        incr edits
+        continue
+      }
+      replace_cell [$inst getName] $master
     }
     lassign [leaf_pin_centre $driver] x0 y0
     set far {}
