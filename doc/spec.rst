@@ -493,7 +493,10 @@ in the same cycle leave only the redirect. A redirect of the thread in cycle
 ``r`` of an override's request, which is the cycle of the ``ovr_`` transfer
 when the block has been delivered, cancels that request as well. Its queue
 cut, history restore and rebuild do not take place, and the redirect's own
-request acts one cycle later. In cycle ``r``:
+request acts one cycle later. The block of the thread in the loop stage in
+cycle ``r``, which the redirect kills, then writes no entry pointer or restart
+flag: the position after the request's cut can be a live entry once the cut
+is cancelled. In cycle ``r``:
 
 - ``X`` is *live* when ``(X - head[4:0]) mod 32 < live_count``.
 - At edge ``r+1`` the queue is cut: if ``X`` is live, ``tail`` becomes the

@@ -354,7 +354,13 @@ module bpu_history
   // Entry pointers and restart flags
   //----------------------------------------------------------------------------
   // A block killed in the loop stage still writes the entry at the tail. That
-  // entry stays free, so nothing reads it before its allocation writes it again.
+  // entry stays free, so nothing reads it before its allocation writes it
+  // again. A redirect that cancels its thread's restart request leaves the
+  // queue uncut, so the tail after the request's cut, at which the loop
+  // block is allocated, can then be a live entry: the cancel closes the
+  // thread's entry gates. The loop block is of the redirect's thread and is
+  // killed by it, and the gates of the other thread's entries stay as they
+  // are.
   for (genvar e = 0; e < 64; e++) begin : g_entry
     pointer_t pointer_q;
     logic     restart_q;
@@ -362,7 +368,7 @@ module bpu_history
 
     bpu_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (loop_valid & ({loop_tid, alloc_id} == 6'(e))),
+      .enable    (loop_valid & ({loop_tid, alloc_id} == 6'(e)) & ~request_cancel[e / 32]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
