@@ -356,8 +356,11 @@ module bpu_tb;
   // Block 0 ends in an indirect branch to blocks 1 and 3 in turn, and both
   // jump back. The BTB keeps one target while the indirect table, which sees
   // the other in the path history, overrides every second visit. Blocks 1
-  // and 3 have path bits of opposite value.
-  task automatic make_switch(input int t);
+  // and 3 have path bits of opposite value. With cond set, blocks 1 and 3
+  // also hold a conditional branch to block 0 ahead of their jump, taken at
+  // random 30% of the time, whose training reads the history that the block
+  // was predicted with.
+  task automatic make_switch(input int t, input logic cond = 1'b0);
     for (int b = 0; b < BLOCKS; b++)
       for (int i = 0; i < 8; i++) begin
         br_kind[t][b][i]  = NONE;
@@ -372,6 +375,13 @@ module bpu_tb;
       br_kind[t][b][7]      = JUMP;
       br_ntarg[t][b][7]     = 1;
       br_target[t][b][7][0] = 0;
+      if (cond) begin
+        br_kind[t][b][3]      = COND;
+        br_mode[t][b][3]      = RANDOM;
+        br_param[t][b][3]     = 30;
+        br_ntarg[t][b][3]     = 1;
+        br_target[t][b][3][0] = 0;
+      end
     end
   endtask
 
@@ -2119,6 +2129,21 @@ module bpu_tb;
         start_thread(1);
         younger_percent = 75;
         cycles(800);
+
+        // The same with a conditional branch in the blocks after the
+        // overridden one. The restart block of each cancelled request is
+        // issued at the request's edge, since thread 1 issues alone, and the
+        // kept block is trained later from its entry. A kept block trained
+        // with another history shows at the ports only once a later
+        // prediction reads the rows concerned: with the restart flag of the
+        // restart block left in the kept block's entry, every one of five
+        // seeds failed within 7,500 cycles of this phase.
+        younger_percent = 0;
+        drain(1);
+        make_switch(1, 1'b1);
+        start_thread(1);
+        younger_percent = 75;
+        cycles(20000);
         younger_percent = 0;
         run_thread[0]   = 1;
         cycles(100);
