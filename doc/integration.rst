@@ -11,27 +11,22 @@ Conness-BPU integration
 =========
 
 The Conness-BPU is delivered as one hard block, ``bpu``, which is placed once
-in each core of the chip. It is a flat level with ten SRAM macros and 55,675
-standard cells in the final database of run r26 (commit c35ab2c). It runs on
+in each core of the chip. It is a flat level with ten SRAM macros and 54,785
+standard cells in the final database of run r29 (commit 9f72089). It runs on
 two asynchronous clocks (``clk`` at 800 MHz and ``key_clk`` at 500 MHz) and
 has one supply pair (VDD and VSS). Its function, ports and ordering rules are
 given in the Conness-BPU specification and the Conness-BPU interface.
 
-The figures below come from run r26, the ``make signoff`` of a clean clone of
-commit c35ab2c (run record *r26 and r27 Clean runs of the cancel through one
-gate and a second repair*). Its RTL and flow are those of the current
-commit; the later commits change the bench, the list of pending items and
-the documents. The block is not signed off. The sign-off command failed run
-r26 on two items. The port-register skew of ``clk`` at SS is 67.9 ps
-against the bound of 62.5 ps, with 147 of the 1,302 port registers over it,
-all of them history bits of thread 0 (Section 4.1). The slack item failed
-only on a stale row of the list of pending items, which commit ace1b97
-removes. Setup, hold and the transition limits are met in both modes at
-every corner. The project's own check of clock wire by layer also fails
-(101.27 um of trunk wire and 302 vias below M5 beyond pin access on 101 of
-573 trunk nets), and that hand-off target stays open (Section 9.2). Every
-timing and power figure rests on the typical-only SRAM views and is an
-estimate.
+The figures below come from run r29, the ``make signoff`` of a clean clone of
+commit 9f72089 (run record *r29 and r30 The ECO's slow clock nets and the
+cancelled request's entries*). Its RTL and flow are those of the current
+commit; the later commits change the bench and the documents. The sign-off
+command passes run r29 (SIGNOFF PASS). Setup, hold, the port-register skew
+and the transition limits are met in both modes at every corner. The
+project's own check of clock wire by layer fails in the same run (116.26 um
+of trunk wire and 289 vias below M5 beyond pin access on 95 of 578 trunk
+nets), and that hand-off target stays open (Section 9.2). Every timing and
+power figure rests on the typical-only SRAM views and is an estimate.
 
 2. Floorplan
 ============
@@ -64,7 +59,7 @@ The 506 signal pins are grouped by the neighbour that they face. Each pin is
 a 0.024 x 0.084 um rectangle at the die edge, on M5 on the north and south
 edges and on M4 on the east and west edges. The pins by edge are given in the
 following table, with positions from the die's lower-left corner in the
-abstract of run r26.
+abstract of run r29.
 
 =====  =============================  ===============================  ====  =====  ================================
 Edge   Neighbour                      Ports                            Pins  Layer  Span (um)
@@ -149,8 +144,8 @@ neighbour's registers is taken out of these budgets.
 -----------
 
 The worst slack of each interface in the functional mode of the sign-off of
-run r26 is given in the following table, setup at SS and hold as the worst of
-SS and FF. In run r26 the FF figure is the worse one on every row. That
+run r29 is given in the following table, setup at SS and hold as the worst of
+SS and FF. In run r29 the FF figure is the worse one on every row. That
 sign-off held ``scan_en`` at 0 by case analysis, as the written constraints do
 (Section 9.2), so no path from ``scan_en`` was timed in the functional mode
 and its row carries no figure. The scan inputs and scan outputs are timed as
@@ -160,18 +155,18 @@ the redirect inputs meet setup by the smallest margin.
 ==================================  ==========  =========  ======================================================
 Ports                               Setup (ps)  Hold (ps)  Worst setup path
 ==================================  ==========  =========  ======================================================
-``redir_*``                         +15.2       +25.1      ``redir_tid`` to ``u_btb/tag_q[14]``
-``pred_ready``                      +18.0       +44.6      ``pred_ready`` to ``u_fetch_loop/pred_next_va[22]``
-``upd_valid``, ``upd_data``         +146.1      +27.9      ``upd_valid`` to the packet clock gate
-``fetch_*``, ``pred_*``, ``ovr_*``  +182.1      +35.0      ``rst_core`` to ``ovr_valid``
-``upd_ready``                       +113.6      +104.5     ``rst_core`` to ``upd_ready``
-``rst_n``                           +292.4      +35.6      ``rst_n`` to ``rst_core``
+``redir_*``                         +19.5       +13.1      ``redir_tid`` to a history bit of thread 0
+``pred_ready``                      +100.2      +21.6      ``pred_ready`` to ``u_fetch_loop``
+``upd_valid``, ``upd_data``         +109.0      +14.7      ``upd_valid`` to the packet clock gate
+``fetch_*``, ``pred_*``, ``ovr_*``  +203.7      +35.3      ``rst_core`` to ``fetch_valid``
+``upd_ready``                       +231.6      +112.5     ``rst_core`` to ``upd_ready``
+``rst_n``                           +345.6      +18.0      ``rst_n`` to ``rst_core``
 ``scan_en``                         not timed   not timed  none, held at 0 by case analysis
-``scan_in``                         +181.8      +26.0      ``scan_in[7]`` to the scan input of
-                                                           ``u_key_port/rst_key``
-``scan_out``                        +364.9      +46.7      ``u_history/train_window[57]`` to ``scan_out[6]``
-``key_*`` inputs                    +667.8      +12.3      ``key_req`` to the key data clock gate
-``key_ack``                         +604.7      +124.7     ``u_key_port/key_ack`` to ``key_ack``
+``scan_in``                         +188.2      +24.8      ``scan_in[7]`` to the scan input of
+                                                           ``u_key_port/key_ack``
+``scan_out``                        +374.6      +33.6      a ``u_tagged`` counter register to ``scan_out``
+``key_*`` inputs                    +659.4      +20.6      ``key_req`` to the key data clock gate
+``key_ack``                         +649.7      +110.3     ``u_key_port/key_ack`` to ``key_ack``
 ==================================  ==========  =========  ======================================================
 
 The input slacks are the worst over the endpoints whose worst path starts
@@ -188,58 +183,56 @@ tree of the block. The chip's clock tree delivers ``clk`` to the pin early
 enough that the block's mean register arrival lines up with the clock at the
 neighbours' registers, and keeps its transition at the pin within 70 ps. The
 insertion delay to balance is the mean arrival of the following table, which
-the sign-off of run r26 measured from the clock pin to the active edge of each
+the sign-off of run r29 measured from the clock pin to the active edge of each
 register (macros and clock gates left out), midway between the early and late
 arrival under the derates of each corner.
 
 =======================  ========================  ========  ========  ========
 Clock                    Pins                      SS (ps)   TT (ps)   FF (ps)
 =======================  ========================  ========  ========  ========
-``clk``, func            ``clk``                   346.2     247.6     197.2
-``key_clk``, func        ``key_clk``               178.7     126.1     99.0
-test clock, shift        ``clk`` and ``key_clk``   344.2     246.2     196.0
+``clk``, func            ``clk``                   336.9     240.1     190.6
+``key_clk``, func        ``key_clk``               184.6     130.1     102.5
+test clock, shift        ``clk`` and ``key_clk``   335.1     238.8     189.5
 =======================  ========================  ========  ========  ========
 
 The spread of the port registers about the mean is bounded by 5% of the
 period. The port registers are those on paths to or from a port with
-``scan_en`` held at 0, 1302 of ``clk`` and 68 of ``key_clk``. The figures of
-run r26 are given in the following table.
+``scan_en`` held at 0, 1301 of ``clk`` and 68 of ``key_clk``. The figures of
+run r29 are given in the following table.
 
 ===========  ======  ===========  ==========  ==========================================
 Clock        Corner  Spread (ps)  Bound (ps)  Result
 ===========  ======  ===========  ==========  ==========================================
-``clk``      SS      67.9         62.5        not met, 147 of 1302 registers over
-``clk``      TT      49.5         62.5        met
-``clk``      FF      40.8         62.5        met
-``key_clk``  SS      24.9         100         met, all 68 registers
-``key_clk``  TT      17.4         100         met
-``key_clk``  FF      13.4         100         met
+``clk``      SS      36.7         62.5        met, all 1301 registers
+``clk``      TT      26.0         62.5        met
+``clk``      FF      22.5         62.5        met
+``key_clk``  SS      18.8         100         met, all 68 registers
+``key_clk``  TT      13.6         100         met
+``key_clk``  FF      10.9         100         met
 ===========  ======  ===========  ==========  ==========================================
 
-The latest port register at SS is
-``u_history/g_thread[0].g_word[5].bits[19]``, at 414.1 ps, and the history
-words 0, 1, 2, 3, 5 and 6 of thread 0 hold every register over the bound.
-The clock pin transition is 47.2 ps at TT. The clock trunk leaves M5 to M7 for
-101.27 um of wire and 302 vias beyond pin access, on 101 of 573 trunk nets,
-which stands open against the specification's rule of pin access only.
+The latest port register at SS is ``u_base/choice_low_q[32]``, at 373.6
+ps. The clock pin transition is 41.6 ps at TT. The clock trunk leaves M5 to
+M7 for 116.26 um of wire and 289 vias beyond pin access, on 95 of 578 trunk
+nets, which stands open against the specification's rule of pin access only.
 
-The timing models of run r26 carry the following values on their clock pins
+The timing models of run r29 carry the following values on their clock pins
 (rising edge).
 
 ====================  ===========  =================  =============  ===========
 Model                 Pin          Capacitance (fF)   Earliest (ps)  Latest (ps)
 ====================  ===========  =================  =============  ===========
-``bpu_ss_aged.lib``   ``clk``      10.7               240.3          428.7
-``bpu_ss_aged.lib``   ``key_clk``  11.1               125.3          187.6
-``bpu_ff.lib``        ``clk``      11.0               145.5          247.2
-``bpu_ff.lib``        ``key_clk``  11.4               76.5           106.9
+``bpu_ss_aged.lib``   ``clk``      12.0               238.4          382.2
+``bpu_ss_aged.lib``   ``key_clk``  8.7                130.2          193.2
+``bpu_ff.lib``        ``clk``      12.3               143.9          218.4
+``bpu_ff.lib``        ``key_clk``  9.0                78.0           109.7
 ====================  ===========  =================  =============  ===========
 
 The models were written one corner to a session on the parasitics of the
 flow, with the constraints' derates annotated, and ``make check-model``
 compared their setup, hold and clock-to-output on ports of every interface
 with the block's own timing at the same corner, with ``scan_en`` held at 0 as
-in the written constraints. In run r26 both models agreed with it within the
+in the written constraints. In run r29 both models agreed with it within the
 check's tolerances. The tree of the chip is balanced to the mean of the first
 table.
 
@@ -347,39 +340,39 @@ Full scan uses eight chains, stitched by location and restitched leaf net by
 leaf net after the clock tree. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``, and no chain inverts. ``scan_en`` is held at 1 in scan shift
 and at 0 in every other mode. It is also the test enable of the clock gates,
-which therefore pass the clock in shift. The chains of run r26 are given in
+which therefore pass the clock in shift. The chains of run r29 are given in
 the following table, with pin positions on the west edge.
 
 =====  ==================  ===================  =====  ==================================================
 Chain  ``scan_in`` y (um)  ``scan_out`` y (um)  Flops  Content
 =====  ==================  ===================  =====  ==================================================
-0      29.580              12.108               741    ``clk`` flops
-1      29.484              24.300               741    ``clk`` flops
-2      29.388              15.180               741    ``clk`` flops
-3      29.292              18.348               740    ``clk`` flops
-4      29.196              19.884               740    ``clk`` flops
-5      29.100              11.628               740    ``clk`` flops
-6      29.004              13.068               740    ``clk`` flops
-7      28.908              11.340               740    70 ``key_clk`` flops, lockup latch, 670 ``clk``
+0      29.388              21.324               741    ``clk`` flops
+1      29.676              20.556               741    ``clk`` flops
+2      29.484              19.212               741    ``clk`` flops
+3      29.580              18.060               740    ``clk`` flops
+4      29.292              17.964               740    ``clk`` flops
+5      29.100              19.788               740    ``clk`` flops
+6      29.004              19.500               740    ``clk`` flops
+7      29.196              21.420               740    70 ``key_clk`` flops, lockup latch, 670 ``clk``
                                                        flops
 =====  ==================  ===================  =====  ==================================================
 
 All 5,923 flops lie on the chains. The lockup latch (``scan_lockup_key``) is
 clocked from the leaf of the last key flop and is open while that clock is
 low. The core flop after it then captures at the next edge whatever the skew
-between the two trees. The shift figures of run r26
+between the two trees. The shift figures of run r29
 are given in the following table.
 
 ===========================================  ==================================================
 Item                                         Result
 ===========================================  ==================================================
 Shift clock and port budgets                 10 ns, 5.0 ns in and out
-Setup of the shift mode, SS                  +4.331 ns
-Hold of the shift mode, FF                   +10.91 ps
-``scan_in`` hold, FF                         +24.8 ps
-``scan_out`` output hold, FF                 +33.8 ps
+Setup of the shift mode, SS                  +4.382 ns
+Hold of the shift mode, FF                   +10.48 ps
+``scan_in`` hold, FF                         +23.8 ps
+``scan_out`` output hold, FF                 +25.6 ps
 Scan shift simulation                        256 or 257 bits through each chain, none wrong
-``scan_out`` transition, SS                  within 120 ps in run r26. The worst port in run
+``scan_out`` transition, SS                  within 120 ps in run r29. The worst port in run
                                              r14 was ``scan_out[0]``, at 106.2 ps
 ===========================================  ==================================================
 
@@ -396,7 +389,7 @@ balanced to each other, or the key crossing masked by the pattern generator.
 
 The block has one supply pair and no other domain. Its pins are the M9 straps
 of its mesh, upright over the whole core height, as given in the following
-table from the abstract of run r26.
+table from the abstract of run r29.
 
 =====  =====  ======  ==========  ==========  =======================  ==================
 Net    Layer  Straps  Width (um)  Pitch (um)  Strap centres, x (um)    Extent, y (um)
@@ -434,7 +427,7 @@ The current under each tile is estimated by the flow (``make ir``) from
 Liberty power at the slow corner with an activity of 0.1 and the macro power
 of the specification, at 0.63 V, on the clock-tree database of run r06. It
 totals 69.0 mW (109.5 mA) and is given in the following table. It was not
-regenerated on run r26.
+regenerated on run r29.
 
 =================  ==========  ============  =============  ===============
 Tile rows, y (um)  x 0 to 50   x 50 to 100   x 100 to 150   x 150 to 197.9
@@ -444,7 +437,7 @@ Tile rows, y (um)  x 0 to 50   x 50 to 100   x 100 to 150   x 150 to 197.9
 0 to 50            4.6 mA      6.2 mA        5.5 mA         13.3 mA
 =================  ==========  ============  =============  ===============
 
-The sign-off of run r26 gives 66.51 mW on the bench workload at TT, of which
+The sign-off of run r29 gives 66.37 mW on the bench workload at TT, of which
 the macros take 55.19 mW.
 
 8.3 IR drop budget
@@ -452,16 +445,16 @@ the macros take 55.19 mW.
 
 In the chip the drop inside the block adds to the drop of the package and of
 the chip's grid ahead of the bump landings, so the specification's limit of 2%
-per rail is shared between them. The sign-off of run r26 measured the static
+per rail is shared between them. The sign-off of run r29 measured the static
 drop of the block from ideal supplies at the landings (110 VDD and 120 VSS
-feed points on the M9 straps), with the workload power of 66.5 mW and a 0.70 V
+feed points on the M9 straps), with the workload power of 66.4 mW and a 0.70 V
 supply. The share that remains for the chip is given in the following table.
 
 =====  =============  ================  ============================================  =================
-Rail   Limit          Block, r26        Worst point                                   Left for the chip
+Rail   Limit          Block, r29        Worst point                                   Left for the chip
 =====  =============  ================  ============================================  =================
-VDD    2% (14.0 mV)   0.80% (5.58 mV)   ``u_meta_queue/u_queue/u_ram`` (175.0, 16.1)  1.20% (8.41 mV)
-VSS    2% (14.0 mV)   0.96% (6.70 mV)   ``u_tagged/u_table1/u_ram`` (10.5, 100.3)     1.04% (7.29 mV)
+VDD    2% (14.0 mV)   0.80% (5.59 mV)   ``u_meta_queue/u_queue/u_ram`` (175.0, 16.1)  1.20% (8.42 mV)
+VSS    2% (14.0 mV)   0.96% (6.71 mV)   ``u_tagged/u_table1/u_ram`` (10.5, 100.3)     1.04% (7.30 mV)
 =====  =============  ================  ============================================  =================
 
 The block's drop is an estimate, because its macro power is the
@@ -505,7 +498,7 @@ layout. A chip-level DRC or LVS sees them as empty cells.
 
 The written ``bpu_func.sdc`` holds ``scan_en`` at 0 by case analysis and sets
 no multicycle path on the scan pins, and both models are written with it. The
-sign-off of run r26 timed the functional mode in the same way. The flow itself
+sign-off of run r29 timed the functional mode in the same way. The flow itself
 reads constraints of its own, which leave ``scan_en`` free so that shift paths
 get their hold repair, and sign-off never reads them. The sign-off runs up to
 run r17 received the flow's setting in their environment. They timed the
@@ -514,25 +507,23 @@ the scan inputs and scan enables, and their figures include paths from
 ``scan_en`` that the written constraints hold constant. Both written SDCs
 carry the aged derates of the slow corner.
 
-The sign-off command fails run r26 (SIGNOFF FAIL). Setup is met by 8.0 ps
-at SS. Hold is met in both modes by 10.9 ps at FF, 22.8 ps at SS and 19.0 ps
-at TT. The transition limits are met at every corner. The port-register skew
-of ``clk`` at SS is 67.9 ps against the bound of 62.5 ps (Section 4.1), and
-the slack item failed only on the stale pending row that commit ace1b97
-removes. The project's own check of clock wire by layer finds 101.27 um of
-trunk wire below M5 beyond pin access (Section 4.1), against the
-specification's rule of pin access only. Four attempts have not removed it,
-and it stays on the list of pending items with that figure, as does the
-port-register skew. The block is not signed off.
+The sign-off command passes run r29 (SIGNOFF PASS). Setup is met by 19.5 ps
+at SS. Hold is met in both modes by 10.5 ps at FF, 22.7 ps at SS and 18.2 ps
+at TT. The transition limits are met at every corner, and the port-register
+skew of ``clk`` is 36.7 ps at SS against the bound of 62.5 ps (Section 4.1).
+The project's own check of clock wire by layer finds 116.26 um of trunk
+wire below M5 beyond pin access (Section 4.1), against the specification's
+rule of pin access only. Four attempts have not removed it, and it stays on
+the list of pending items with that figure.
 
 10. Sources
 ===========
 
-The figures were read from the sign-off report of run r26 (its timing, clock,
+The figures were read from the sign-off report of run r29 (its timing, clock,
 IR and power items), the hand-off views of that run, and the project's checks
 on its final database. The tile currents come from the flow's estimate on
 run r06, and the transition of ``scan_out[0]`` from the sign-off of run r14,
-because the sign-off of run r26 reports only the worst pin of the block.
+because the sign-off of run r29 reports only the worst pin of the block.
 Nothing was run for this document. No model exists at TT, the IR drop was
 analysed in the functional mode only, and no chip-level clock balancing, IR
 analysis or DRC has been run with these views.

@@ -3,18 +3,18 @@ bpu,bench_cycles,3000
 bpu,bench_predictions,2447
 bpu,bench_row_rewrites,390
 bpu,bench_updates,1500
-bpu,cell_area_um2,7246.1
+bpu,cell_area_um2,7191.0
 bpu,core_area_um2,23096.6
 bpu,die_area_um2,24466.9
 bpu,excepted_endpoints,205
 bpu,exceptions,8
-bpu,hold_slack_ns,0.010914
+bpu,hold_slack_ns,0.010484
 bpu,max_delays_ns,1.25
 bpu,period_ns,1.25
-bpu,power_mw,66.5092
+bpu,power_mw,66.3683
 bpu,prediction_slots_lost,-227
-bpu,setup_slack_ns,0.00798
-bpu,synth_cells,45628
+bpu,setup_slack_ns,0.019487
+bpu,synth_cells,45753
 bpu,timed_endpoints,26434
 bpu,update_intake_shortfall,0
-bpu,wire_length_um,469504
+bpu,wire_length_um,438880

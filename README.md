@@ -8,7 +8,7 @@ stored target with a 64-bit secret of the thread. It is implemented as one flat
 block on ASAP7 with OpenROAD-flow-scripts at 800 MHz at the aged slow corner,
 with ten SRAM macros.
 
-![bpu final database of run r26 (commit c35ab2c), cells coloured by unit, macros grey](runs/r26_final.png)
+![bpu final database of run r29 (commit 9f72089), cells coloured by unit, macros grey](runs/r29_final.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and ordering
 rules are in [doc/interface.rst](doc/interface.rst), the review findings
@@ -17,57 +17,57 @@ the chip team's notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The block is **not signed off**. The last whole run is r26, `make signoff` on
-a clean clone of commit c35ab2c on twelve threads
-([runs/r26_cancel_gate.rst](runs/r26_cancel_gate.rst)). Its RTL and flow
-are those of the current commit. The later commits add a bench phase and a
-fault case, remove a stale row of [signoff/pending](signoff/pending) and
-update the documents. The sign-off command ended with this line:
+The block is **signed off** by the sign-off command, with one target of the
+hand-off sheet open, the clock-trunk wire below M5 (below). Run r29 is
+`make signoff` on a clean clone of commit 9f72089 on eleven threads
+([runs/r29_entry_cancel.rst](runs/r29_entry_cancel.rst)). The sign-off
+command ended with this line:
 
-    SIGNOFF FAIL bpu (not signed off): 26 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Two items failed. The port-register skew of `clk` is 67.9 ps at SS against
-the bound of 62.5 ps, with 147 of the 1,302 port registers over it, every
-one a history bit of thread 0. The ECO's clock edits reported every register
-within 55 ps of the mean, with the nets that they create estimated from
-placement, and on the final extraction 393 registers lie more than 55 ps
-from the mean. Run r28, r26's ECO stage again with the clock nets' wires
-kept (not committed), left the history bits as late (+67.8 ps, 143 over the
-bound), so the ECO's reroute of the clock nets is not the cause. The worst
-history word's branch runs through a repeater that the ECO's own edits put
-on a slow clock net, and those edits judge the nets that they create from
-placement; no run has yet separated that from the effect of the new signal
-wires beside the kept clock wires. The slack item failed only on the row of
-signoff/pending that named the earlier setup misses, which commit ace1b97
-removes. Setup, hold and the transition limits are met in both modes at
-every corner, setup by 8.0 ps at SS. The project's clock-wire-by-layer
-check fails as before, with 101.27 um of clock-trunk wire and 302 vias below
-M5 beyond pin access on 101 of 573 trunk nets. Both open items stand in
-[signoff/pending](signoff/pending) with these figures.
+The RTL and flow of r29 are those of the current commit. Commit ce5f939
+adds a bench phase, and the later commits update the documents; the
+function checks (`signoff run --only lock,design,bench,mutants,coverage`)
+pass on ce5f939 too. Setup is met by 19.5 ps at SS, hold by 10.5 ps at FF,
+the port-register skew of `clk` is 36.7 ps at SS against its bound of
+62.5 ps, and the transition limits are met in both modes at every corner.
 
-Run r27, `make signoff` on a clean clone of commit ace1b97, diverged from
-r26 by 0.1 ps of negative slack in the global route's setup repair and was
-stopped in its ECO stage, before a final database.
+`make signoff` itself exits with an error, because the project's own check
+of clock wire by layer fails in the same run: 116.26 um of clock-trunk wire
+and 289 vias below M5 beyond pin access, on 95 of 578 trunk nets, against
+the specification's rule of pin access only (r19: 72.88 um and 291 vias on
+98 of 604; r26: 101.27 um and 302 vias on 101 of 573). The cause of the
+growth since r19 has not been found, and the item stands in
+[signoff/pending](signoff/pending) with r29's figure.
 
 The RTL mends the key handshake through a core reset, drives `key_ack` from
 one flop and lets a redirect in an `ovr_` cycle of its thread cancel the
 override's restart (interface Section 2.4, specification Section 7.3). The
-bench runs override, core_reset, key_reset and redirect fail on the RTL of
-commit f9222d5 and pass on the current RTL. The cancel reaches every history
-bit that the restart can write. Since commit c35ab2c it passes one kept
-three-input AND after `redir_valid`, and the global-route stage repairs slews
-and setup a second time on the routes of the first repair's nets. Runs r22
-to r24 missed setup on that path by 23.8 to 66.7 ps
-([runs/r22_history_select.rst](runs/r22_history_select.rst)).
+cancel passes one kept three-input AND after `redir_valid` and reaches every
+history bit that the restart can write; since commit 9f72089 it also closes
+the entry gates of its thread, so that the restart block that the redirect
+kills writes no entry of a block that the queue keeps. The bench runs
+override, core_reset, key_reset and redirect fail on the RTL of commit
+f9222d5, and the override run fails on the RTL before 9f72089 (at cycle
+12,237 in its default run); all pass on the current RTL.
+
+Run r26 (commit c35ab2c) missed the port-register skew (67.9 ps at SS,
+147 history bits of thread 0 over the bound). Its ECO had put a repeater
+on a slow clock net ahead of every word gate of thread 0's history and
+judged the repeater's new nets from placement; the registers behind it
+arrived about 19 ps later on the extracted wires. Since commit 3c26b6e the
+ECO first tries a larger driver for such a net, read on the extracted
+wires. Run r30, r26's ECO stage again with that flow, took a BUFx12 and
+left the latest history bit at +41.2 ps, and in r29 no register of `clk`
+lay more than 55 ps from the mean on the ECO's extraction. Runs r27 and r28
+are in [runs/r26_cancel_gate.rst](runs/r26_cancel_gate.rst).
 
 The RTL is frozen at `HIST_LEN` 192. The testbench, mutant and coverage bars
-are met on the current commit (`signoff run --only
+are met in r29 and on commit ce5f939 (`signoff run --only
 lock,design,bench,mutants,coverage`); the one surviving mutant is shown
-unobservable by the proof `formal-idle-read`. In r26 a second mutant
-survived (`override_q` stuck at 1 in the cancel's enable), which the
-redirect run's phase of commit 5d1c01f now catches. The
-floorplan places the outline fixed at RTL freeze, and r26's netlist of
-45,628 cells fills it to 56.84%.
+unobservable by the proof `formal-idle-read`. The floorplan places the
+outline fixed at RTL freeze, and r29's netlist of 45,753 cells fills it to
+56.87%.
 
 Every script under flow/ and scripts/ runs in `make signoff` except the two
 that draw the pictures (scripts/layout_picture.py and
@@ -86,23 +86,23 @@ The outline was fixed at RTL freeze and is given in the following table.
 | Core | 193.536 x 119.340 um |
 | die_area_um2 | 24,466.9 |
 
-The targets of the hand-off sheet against the figures of run r26 (commit
-c35ab2c) are given in the following table. Every timing and power figure
+The targets of the hand-off sheet against the figures of run r29 (commit
+9f72089) are given in the following table. Every timing and power figure
 rests on the typical-only SRAM views and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, aged SS with OCV | WNS >= 0 | +8.0 ps at SS in func (a base choice row register to a BTB address pin); met in shift and at TT and FF | r26 |
-| Hold, SS and FF | >= 0 | +10.9 ps at FF, +22.8 ps at SS and +19.0 ps at TT, in both modes | r26 |
-| Port-register skew | 5% of the period (62.5 ps) | 67.9 ps at SS, not met, 147 of 1,302 port registers of clk over; 49.5 ps at TT and 40.8 ps at FF, met | r26 |
-| Transition, data / clock | 120 / 70 ps | met at every corner (worst data pin 117.1 ps at SS, register clock pin 47.2 ps at TT) | r26 |
-| SLVT share | <= 35% of cells | 2.7% (1,493 of 55,675 standard cells) | r26 |
-| Clock-trunk wire below M5 | pin access only | 101.27 um and 302 vias beyond pin access on 101 of 573 trunk nets, open | r26 |
-| Static IR drop | 2% per rail | worst rail 0.96% (VSS, 6.70 mV) | r26 |
-| Placed cells | about 48,000 | 47,753 at placement; 55,675 standard cells in the final database with the tree, hold and repair buffers | r26 |
-| Power, bench workload at TT | | 66.51 mW, of which 55.19 mW in the macros | r26 |
-| Prediction slots lost | <= 0 | -227 (3,000 cycles, 2,447 predictions, 390 rewrites) | r26, bench workload |
-| Update intake shortfall | <= 1 | 0 (1,500 updates in 3,000 cycles) | r26, bench workload |
+| Setup, aged SS with OCV | WNS >= 0 | +19.5 ps at SS in func (`redir_tid` to a history bit of thread 0); met in shift and at TT and FF | r29 |
+| Hold, SS and FF | >= 0 | +10.5 ps at FF, +22.7 ps at SS and +18.2 ps at TT, in both modes | r29 |
+| Port-register skew | 5% of the period (62.5 ps) | 36.7 ps at SS, 26.0 ps at TT and 22.5 ps at FF, all 1,301 port registers of clk within; key_clk 18.8 ps at SS | r29 |
+| Transition, data / clock | 120 / 70 ps | met at every corner (worst data pin 111.2 ps at SS, register clock pin 41.6 ps at TT) | r29 |
+| SLVT share | <= 35% of cells | 6.8% (3,704 of 54,785 standard cells) | r29 |
+| Clock-trunk wire below M5 | pin access only | 116.26 um and 289 vias beyond pin access on 95 of 578 trunk nets, open | r29 |
+| Static IR drop | 2% per rail | worst rail 0.96% (VSS, 6.71 mV) | r29 |
+| Placed cells | about 48,000 | 47,967 at placement; 54,785 standard cells in the final database with the tree, hold and repair buffers | r29 |
+| Power, bench workload at TT | | 66.37 mW, of which 55.19 mW in the macros | r29 |
+| Prediction slots lost | <= 0 | -227 (3,000 cycles, 2,447 predictions, 390 rewrites) | r29, bench workload |
+| Update intake shortfall | <= 1 | 0 (1,500 updates in 3,000 cycles) | r29, bench workload |
 | Override latency | <= 4 cycles | 3 edges, asserted in every bench run | bench, current RTL |
 
 ## Use
@@ -159,16 +159,18 @@ of its settings changes, not their dates, so a new checkout over a kept
 threads, 12 unless it is given on make's command line. Runs r26 and r27, both
 on twelve threads from commits with the same RTL and flow, wrote the same
 databases up to the tree and diverged in the global route's setup repair,
-where their running totals of negative slack first differed by 0.1 ps.
+where their running totals of negative slack first differed by 0.1 ps, so
+runs at one thread count do not always repeat.
 `make ci` took 10 minutes from a clean clone on eight threads (beside a
 detailed route of eight more), with the function checks beside the flow and
 the checks on the placed database side by side; one after the other they
-took 28 to 29 minutes. `make signoff` took 3 hours 37 minutes in run r26 on
-twelve threads, with run r27 beside it from r26's ECO stage on. Its stage
-logs end 12 minutes after the start (clock tree), then at 35 (global route),
-95 (detailed route), 155 (ECO with its full route), 192 (last hold round,
-one route session) and 197 (final report), and the views and the sign-off
-took the last 20 minutes.
+took 28 to 29 minutes. `make signoff` took 3 hours 14 minutes in run r29 on
+eleven threads, with r30's ECO stage on four threads beside it for its
+first 78 minutes. Its stage logs end 22 minutes after the start (clock
+tree), then at 48 (global route), 94 (detailed route), 151 (ECO with its
+full route), 177 (last hold round, two route sessions after a DRT-1231
+stop) and 181 (final report), and the views and the sign-off took the last
+14 minutes.
 
 ## Open items
 
