@@ -158,5 +158,31 @@ Open
 ====
 
 The clock-trunk wire below M5 grew from r19's 72.88 um (291 vias, 98 of 604
-nets) to r26's 101.27 um and r29's 116.26 um. Its cause was not looked
-into in this run, and the item stays in signoff/pending with r29's figure.
+nets) to r26's 101.27 um and r29's 116.26 um. The classes of
+scripts/trunk_escapes.py on the final databases of r19
+(runs/r20_trunk_escapes.rst) and r29 (build/checks/trunk_escapes_final.txt,
+read after the run) are given in the following table (um, near-macro
+pieces included).
+
+==========================================  ==========  ==========
+Class and blocker                           r19         r29
+==========================================  ==========  ==========
+M4 jumper under M6 signal wire              10.48       32.79
+M4 jumper under M6 trunk wire               12.65       19.47
+Escape under M5 signal wire                 6.88        16.88
+Escape under an M5 strap                    9.15        10.37
+Escape under M5 trunk wire                  6.72        6.76
+Everything else                             27.00       29.99
+Total                                       72.88       116.26
+==========================================  ==========  ==========
+
+Most of the growth lies where signal wires take the trunk's layers, M6
+over the M4 jumpers (20.17 um of them within 2 um of a macro) and M5 over
+the escapes. r19's final database had no piece longer than 2.7 um; r29's
+has seven, 38.62 um together, on five nets with 48.88 um in all
+(``clknet_leaf_2_clk`` 16.61 um, ``clknet_3_1_0_clk_regs`` 8.72,
+``u_key_unit/g_thread[1].key_clk_gated`` 8.07,
+``u_history/g_thread[0].g_word[6].word_clk`` 7.77 and
+``clknet_leaf_46_clk`` 7.71). Why the signal
+wires stand there in r29 and not in r19 was not traced, nothing was mended,
+and the item stays in signoff/pending with r29's figure.
