@@ -76,6 +76,7 @@ eco_VARS        = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_KEEP_CLOC
                   HOLD_BUFFER_PERCENT HOLD_MAX_ITERATIONS
 eco_hold_VARS   = ECO_HOLD_MARGIN ECO_HOLD_SETUP_MARGIN HOLD_BUFFER_PERCENT HOLD_MAX_ITERATIONS \
                   DETAILED_ROUTE_END_ITERATION
+trunk_VARS      = DETAILED_ROUTE_END_ITERATION
 
 .PHONY: FORCE
 FORCE:
@@ -100,6 +101,7 @@ cts_SRC         = $(CTS_SCRIPTS) flow/cts_resume.tcl $(SDC) $(FLOW_SDC)
 grt_SRC         = $(GRT_SCRIPTS)
 eco_SRC         = $(ECO_SCRIPTS) $(SDC) $(FLOW_SDC)
 eco_hold_SRC    = $(ECO_HOLD_SCRIPTS) $(SDC) $(FLOW_SDC)
+trunk_SRC       = $(TRUNK_SCRIPTS) $(SDC) $(FLOW_SDC)
 views_SRC       = flow/views.tcl constraints/bpu_func.sdc constraints/bpu_shift.sdc
 
 $(STAMPS)/%.src: FORCE
@@ -383,7 +385,33 @@ $(RESULTS)/5_4_eco_hold.odb: $(RESULTS)/5_4_eco.odb $(STAMPS)/eco_hold.src $(STA
 	done
 	test -s $@
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco_hold.odb
+# Clock-trunk nets with wire below M5 beyond pin access, the trunk nets next
+# to them and the nets in their way on M5 and M6 are drawn again, the trunk
+# nets first (scripts/trunk_reroute_nets.py lists them, flow/trunk_route.tcl
+# draws them). A stop with DRT-1231 on a pin lists that pin's net too, and
+# the stage runs again, as in the hold round; any other stop fails it.
+TRUNK_SCRIPTS   := flow/trunk_route.tcl scripts/trunk_reroute_nets.py scripts/clock_layers.py \
+                   flow/timing_report.tcl flow/clock_nets.tcl
+TRUNK_LOG       := $(WORK)/logs/asap7/bpu/base/5_5_trunk
+TRUNK_LIST      := $(RESULTS)/5_5_trunk_nets.txt
+
+$(RESULTS)/5_5_trunk.odb: $(RESULTS)/5_4_eco_hold.odb $(STAMPS)/trunk.src $(STAMPS)/trunk.vars
+	rm -f $@
+	openroad -no_splash -no_init -threads 1 -python -exit scripts/trunk_reroute_nets.py $< $(TRUNK_LIST)
+	for attempt in 1 2 3 4 5 6 7 8; do \
+	  if $(ORFS) run RUN_SCRIPT=$(abspath flow/trunk_route.tcl) \
+	       RUN_LOG_NAME_STEM=5_5_trunk_$$attempt; then \
+	    break; \
+	  fi; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' \
+	         $(TRUNK_LOG)_$$attempt.log); \
+	  if [ -z "$$pin" ]; then exit 1; fi; \
+	  echo "trunk reroute: DRT-1231 on $$pin in attempt $$attempt, routed again"; \
+	  printf "pin %s\n" "$$pin" >> $(TRUNK_LIST); \
+	done
+	test -s $@
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_5_trunk.odb
 	cp $< $@
 	$(ORFS) do-5_route.sdc
 	$(call cell_count,5_route)
