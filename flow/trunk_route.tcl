@@ -122,14 +122,15 @@ if {[llength $trunk_nets] == 0} {
       odb::dbGuide_destroy $guide
     }
     dict set saved_guides [$net getName] $kept
+    # The router does not read a port without a net (a crash in
+    # processBTermsAboveTopLayer), so the list holds no net with a port
+    if {[llength [$net getBTerms]] > 0} {
+      error "trunk_route.tcl: blocker [$net getName] has a port"
+    }
     set iterms [$net getITerms]
-    set bterms [$net getBTerms]
-    dict set saved_pins [$net getName] [list $iterms $bterms]
+    dict set saved_pins [$net getName] $iterms
     foreach iterm $iterms {
       $iterm disconnect
-    }
-    foreach bterm $bterms {
-      $bterm disconnect
     }
   }
   puts "trunk_route.tcl: $dropped wires removed; first pass draws the trunk nets"
@@ -141,12 +142,8 @@ if {[llength $trunk_nets] == 0} {
   }
   set restored 0
   foreach net $blocker_nets {
-    lassign [dict get $saved_pins [$net getName]] iterms bterms
-    foreach iterm $iterms {
+    foreach iterm [dict get $saved_pins [$net getName]] {
       $iterm connect $net
-    }
-    foreach bterm $bterms {
-      $bterm connect $net
     }
     # dbGuide_create puts each guide ahead of the others: the kept list is
     # read backwards so that the order stays as it was
