@@ -388,9 +388,10 @@ $(RESULTS)/5_4_eco_hold.odb: $(RESULTS)/5_4_eco.odb $(STAMPS)/eco_hold.src $(STA
 # Clock-trunk nets with wire below M5 beyond pin access, the trunk nets next
 # to them and the nets in their way on M5 and M6 are drawn again, the trunk
 # nets first (scripts/trunk_reroute_nets.py lists them, flow/trunk_route.tcl
-# draws them). A stop with DRT-1231 on a pin lists that pin's net too, and
+# draws them, with their guides below M5 lifted by flow/trunk_guides.tcl).
+# A stop with DRT-1231 on a pin lists that pin's net too, and
 # the stage runs again, as in the hold round; any other stop fails it.
-TRUNK_SCRIPTS   := flow/trunk_route.tcl scripts/trunk_reroute_nets.py scripts/clock_layers.py \
+TRUNK_SCRIPTS   := flow/trunk_route.tcl flow/trunk_guides.tcl scripts/trunk_reroute_nets.py scripts/clock_layers.py \
                    flow/timing_report.tcl flow/clock_nets.tcl
 TRUNK_LOG       := $(WORK)/logs/asap7/bpu/base/5_5_trunk
 TRUNK_LIST      := $(RESULTS)/5_5_trunk_nets.txt

@@ -17,7 +17,12 @@
 # lay below M5 beyond pin access, 32.79 um of it as M4 hops under M6 signal
 # wires and 16.88 um as escapes under M5 signal wires. Drawn first, the
 # trunk nets find those tracks free, and the signal nets, whose guides allow
-# any layer from M2 to M7, go round them.
+# any layer from M2 to M7, go round them. Before the first pass the trunk
+# nets' own guides below M5, which the incremental global routes after the
+# clock edits give, are lifted to M5 and M6 (trunk_guides.tcl). On r29's
+# hold-round database the stage without the lift left 101.05 um of trunk
+# wire below M5 beyond pin access, 45.79 um of it on the trunk nets' own
+# guides, and with it 56.06 um, 1.82 um on their guides.
 #
 # Exits with status 3 after DRT-1231, as eco_hold_route.tcl does, and with
 # an error on anything else.
@@ -105,6 +110,11 @@ if {[llength $trunk_nets] == 0} {
   foreach net [concat $trunk_nets $blocker_nets] {
     incr dropped [drop_wire $net]
   }
+  # Guides below M5 that the incremental global routes gave the trunk nets
+  # are lifted to M5 and M6 (trunk_guides.tcl)
+  source [file join [file dirname [info script]] trunk_guides.tcl]
+  set lifted [trunk_guides_up $block $trunk_nets]
+  puts [format "trunk_route.tcl: %.1f um of trunk guides below M5 lifted" $lifted]
   # The blockers are taken out of the first pass by disconnecting their
   # pins, which the router then reads as pins of no net, and by keeping
   # their guides aside. Marked special instead, they stopped the router
