@@ -12,21 +12,24 @@ Conness-BPU integration
 
 The Conness-BPU is delivered as one hard block, ``bpu``, which is placed once
 in each core of the chip. It is a flat level with ten SRAM macros and 54,785
-standard cells in the final database of run r29 (commit 9f72089). It runs on
+standard cells in the final database of run r31 (commit d454e97). It runs on
 two asynchronous clocks (``clk`` at 800 MHz and ``key_clk`` at 500 MHz) and
 has one supply pair (VDD and VSS). Its function, ports and ordering rules are
 given in the Conness-BPU specification and the Conness-BPU interface.
 
-The figures below come from run r29, the ``make signoff`` of a clean clone of
-commit 9f72089 (run record *r29 and r30 The ECO's slow clock nets and the
-cancelled request's entries*). Its RTL and flow are those of the current
-commit; the later commits change the bench and the documents. The sign-off
-command passes run r29 (SIGNOFF PASS). Setup, hold, the port-register skew
-and the transition limits are met in both modes at every corner. The
-project's own check of clock wire by layer fails in the same run (116.26 um
-of trunk wire and 289 vias below M5 beyond pin access on 95 of 578 trunk
-nets), and that hand-off target stays open (Section 9.2). Every timing and
-power figure rests on the typical-only SRAM views and is an estimate.
+The figures below come from run r31, the ``make signoff`` of a clean clone of
+commit d454e97 (run record *r31 to r33 The clock-trunk nets drawn again
+ahead of the nets in their way*). Its RTL is that of the current commit;
+the flow of the current commit adds the lift of the trunk nets' guides
+below M5 to the trunk reroute stage (commit 7976bc0), which has run only on
+r29's hold-round database (run r33), not in a whole run, and the later
+commits change the documents. The sign-off command passes run r31 (SIGNOFF
+PASS). Setup, hold, the port-register skew and the transition limits are
+met in both modes at every corner. The project's own check of clock wire by
+layer fails in the same run (101.05 um of trunk wire and 300 vias below M5
+beyond pin access on 84 of 578 trunk nets), and that hand-off target stays
+open (Section 9.2). Every timing and power figure rests on the typical-only
+SRAM views and is an estimate.
 
 2. Floorplan
 ============
@@ -59,7 +62,7 @@ The 506 signal pins are grouped by the neighbour that they face. Each pin is
 a 0.024 x 0.084 um rectangle at the die edge, on M5 on the north and south
 edges and on M4 on the east and west edges. The pins by edge are given in the
 following table, with positions from the die's lower-left corner in the
-abstract of run r29.
+abstract of run r31.
 
 =====  =============================  ===============================  ====  =====  ================================
 Edge   Neighbour                      Ports                            Pins  Layer  Span (um)
@@ -144,8 +147,8 @@ neighbour's registers is taken out of these budgets.
 -----------
 
 The worst slack of each interface in the functional mode of the sign-off of
-run r29 is given in the following table, setup at SS and hold as the worst of
-SS and FF. In run r29 the FF figure is the worse one on every row. That
+run r31 is given in the following table, setup at SS and hold as the worst of
+SS and FF. In run r31 the FF figure is the worse one on every row. That
 sign-off held ``scan_en`` at 0 by case analysis, as the written constraints do
 (Section 9.2), so no path from ``scan_en`` was timed in the functional mode
 and its row carries no figure. The scan inputs and scan outputs are timed as
@@ -155,18 +158,18 @@ the redirect inputs meet setup by the smallest margin.
 ==================================  ==========  =========  ======================================================
 Ports                               Setup (ps)  Hold (ps)  Worst setup path
 ==================================  ==========  =========  ======================================================
-``redir_*``                         +19.5       +13.1      ``redir_tid`` to a history bit of thread 0
-``pred_ready``                      +100.2      +21.6      ``pred_ready`` to ``u_fetch_loop``
-``upd_valid``, ``upd_data``         +109.0      +14.7      ``upd_valid`` to the packet clock gate
-``fetch_*``, ``pred_*``, ``ovr_*``  +203.7      +35.3      ``rst_core`` to ``fetch_valid``
-``upd_ready``                       +231.6      +112.5     ``rst_core`` to ``upd_ready``
-``rst_n``                           +345.6      +18.0      ``rst_n`` to ``rst_core``
+``redir_*``                         +19.6       +12.4      ``redir_tid`` to a history bit of thread 0
+``pred_ready``                      +100.4      +21.7      ``pred_ready`` to ``u_fetch_loop``
+``upd_valid``, ``upd_data``         +108.5      +15.4      ``upd_valid`` to the packet clock gate
+``fetch_*``, ``pred_*``, ``ovr_*``  +204.1      +35.8      ``rst_core`` to ``fetch_valid``
+``upd_ready``                       +231.9      +111.6     ``rst_core`` to ``upd_ready``
+``rst_n``                           +345.9      +17.9      ``rst_n`` to ``rst_core``
 ``scan_en``                         not timed   not timed  none, held at 0 by case analysis
-``scan_in``                         +188.2      +24.8      ``scan_in[7]`` to the scan input of
+``scan_in``                         +188.3      +24.9      ``scan_in[7]`` to the scan input of
                                                            ``u_key_port/key_ack``
-``scan_out``                        +374.6      +33.6      a ``u_tagged`` counter register to ``scan_out``
-``key_*`` inputs                    +659.4      +20.6      ``key_req`` to the key data clock gate
-``key_ack``                         +649.7      +110.3     ``u_key_port/key_ack`` to ``key_ack``
+``scan_out``                        +373.9      +34.2      a ``u_tagged`` counter register to ``scan_out``
+``key_*`` inputs                    +659.6      +20.3      ``key_req`` to the key data clock gate
+``key_ack``                         +649.5      +110.5     ``u_key_port/key_ack`` to ``key_ack``
 ==================================  ==========  =========  ======================================================
 
 The input slacks are the worst over the endpoints whose worst path starts
@@ -183,56 +186,56 @@ tree of the block. The chip's clock tree delivers ``clk`` to the pin early
 enough that the block's mean register arrival lines up with the clock at the
 neighbours' registers, and keeps its transition at the pin within 70 ps. The
 insertion delay to balance is the mean arrival of the following table, which
-the sign-off of run r29 measured from the clock pin to the active edge of each
+the sign-off of run r31 measured from the clock pin to the active edge of each
 register (macros and clock gates left out), midway between the early and late
 arrival under the derates of each corner.
 
 =======================  ========================  ========  ========  ========
 Clock                    Pins                      SS (ps)   TT (ps)   FF (ps)
 =======================  ========================  ========  ========  ========
-``clk``, func            ``clk``                   336.9     240.1     190.6
-``key_clk``, func        ``key_clk``               184.6     130.1     102.5
-test clock, shift        ``clk`` and ``key_clk``   335.1     238.8     189.5
+``clk``, func            ``clk``                   336.8     240.2     190.8
+``key_clk``, func        ``key_clk``               184.4     130.0     102.4
+test clock, shift        ``clk`` and ``key_clk``   335.0     238.9     189.8
 =======================  ========================  ========  ========  ========
 
 The spread of the port registers about the mean is bounded by 5% of the
 period. The port registers are those on paths to or from a port with
 ``scan_en`` held at 0, 1301 of ``clk`` and 68 of ``key_clk``. The figures of
-run r29 are given in the following table.
+run r31 are given in the following table.
 
 ===========  ======  ===========  ==========  ==========================================
 Clock        Corner  Spread (ps)  Bound (ps)  Result
 ===========  ======  ===========  ==========  ==========================================
-``clk``      SS      36.7         62.5        met, all 1301 registers
-``clk``      TT      26.0         62.5        met
-``clk``      FF      22.5         62.5        met
-``key_clk``  SS      18.8         100         met, all 68 registers
-``key_clk``  TT      13.6         100         met
-``key_clk``  FF      10.9         100         met
+``clk``      SS      36.6         62.5        met, all 1301 registers
+``clk``      TT      26.2         62.5        met
+``clk``      FF      22.8         62.5        met
+``key_clk``  SS      19.0         100         met, all 68 registers
+``key_clk``  TT      13.8         100         met
+``key_clk``  FF      11.0         100         met
 ===========  ======  ===========  ==========  ==========================================
 
-The latest port register at SS is ``u_base/choice_low_q[32]``, at 373.6
+The latest port register at SS is ``u_base/choice_low_q[40]``, at 373.4
 ps. The clock pin transition is 41.6 ps at TT. The clock trunk leaves M5 to
-M7 for 116.26 um of wire and 289 vias beyond pin access, on 95 of 578 trunk
+M7 for 101.05 um of wire and 300 vias beyond pin access, on 84 of 578 trunk
 nets, which stands open against the specification's rule of pin access only.
 
-The timing models of run r29 carry the following values on their clock pins
+The timing models of run r31 carry the following values on their clock pins
 (rising edge).
 
 ====================  ===========  =================  =============  ===========
 Model                 Pin          Capacitance (fF)   Earliest (ps)  Latest (ps)
 ====================  ===========  =================  =============  ===========
-``bpu_ss_aged.lib``   ``clk``      12.0               238.4          382.2
+``bpu_ss_aged.lib``   ``clk``      11.8               239.2          382.6
 ``bpu_ss_aged.lib``   ``key_clk``  8.7                130.2          193.2
-``bpu_ff.lib``        ``clk``      12.3               143.9          218.4
-``bpu_ff.lib``        ``key_clk``  9.0                78.0           109.7
+``bpu_ff.lib``        ``clk``      12.1               144.9          218.9
+``bpu_ff.lib``        ``key_clk``  9.0                78.0           109.8
 ====================  ===========  =================  =============  ===========
 
 The models were written one corner to a session on the parasitics of the
 flow, with the constraints' derates annotated, and ``make check-model``
 compared their setup, hold and clock-to-output on ports of every interface
 with the block's own timing at the same corner, with ``scan_en`` held at 0 as
-in the written constraints. In run r29 both models agreed with it within the
+in the written constraints. In run r31 both models agreed with it within the
 check's tolerances. The tree of the chip is balanced to the mean of the first
 table.
 
@@ -340,7 +343,7 @@ Full scan uses eight chains, stitched by location and restitched leaf net by
 leaf net after the clock tree. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``, and no chain inverts. ``scan_en`` is held at 1 in scan shift
 and at 0 in every other mode. It is also the test enable of the clock gates,
-which therefore pass the clock in shift. The chains of run r29 are given in
+which therefore pass the clock in shift. The chains of run r31 are given in
 the following table, with pin positions on the west edge.
 
 =====  ==================  ===================  =====  ==================================================
@@ -360,7 +363,7 @@ Chain  ``scan_in`` y (um)  ``scan_out`` y (um)  Flops  Content
 All 5,923 flops lie on the chains. The lockup latch (``scan_lockup_key``) is
 clocked from the leaf of the last key flop and is open while that clock is
 low. The core flop after it then captures at the next edge whatever the skew
-between the two trees. The shift figures of run r29
+between the two trees. The shift figures of run r31
 are given in the following table.
 
 ===========================================  ==================================================
@@ -368,11 +371,11 @@ Item                                         Result
 ===========================================  ==================================================
 Shift clock and port budgets                 10 ns, 5.0 ns in and out
 Setup of the shift mode, SS                  +4.382 ns
-Hold of the shift mode, FF                   +10.48 ps
+Hold of the shift mode, FF                   +10.34 ps
 ``scan_in`` hold, FF                         +23.8 ps
-``scan_out`` output hold, FF                 +25.6 ps
+``scan_out`` output hold, FF                 +25.5 ps
 Scan shift simulation                        256 or 257 bits through each chain, none wrong
-``scan_out`` transition, SS                  within 120 ps in run r29. The worst port in run
+``scan_out`` transition, SS                  within 120 ps in run r31. The worst port in run
                                              r14 was ``scan_out[0]``, at 106.2 ps
 ===========================================  ==================================================
 
@@ -389,7 +392,7 @@ balanced to each other, or the key crossing masked by the pattern generator.
 
 The block has one supply pair and no other domain. Its pins are the M9 straps
 of its mesh, upright over the whole core height, as given in the following
-table from the abstract of run r29.
+table from the abstract of run r31.
 
 =====  =====  ======  ==========  ==========  =======================  ==================
 Net    Layer  Straps  Width (um)  Pitch (um)  Strap centres, x (um)    Extent, y (um)
@@ -427,7 +430,7 @@ The current under each tile is estimated by the flow (``make ir``) from
 Liberty power at the slow corner with an activity of 0.1 and the macro power
 of the specification, at 0.63 V, on the clock-tree database of run r06. It
 totals 69.0 mW (109.5 mA) and is given in the following table. It was not
-regenerated on run r29.
+regenerated on run r31.
 
 =================  ==========  ============  =============  ===============
 Tile rows, y (um)  x 0 to 50   x 50 to 100   x 100 to 150   x 150 to 197.9
@@ -437,7 +440,7 @@ Tile rows, y (um)  x 0 to 50   x 50 to 100   x 100 to 150   x 150 to 197.9
 0 to 50            4.6 mA      6.2 mA        5.5 mA         13.3 mA
 =================  ==========  ============  =============  ===============
 
-The sign-off of run r29 gives 66.37 mW on the bench workload at TT, of which
+The sign-off of run r31 gives 66.37 mW on the bench workload at TT, of which
 the macros take 55.19 mW.
 
 8.3 IR drop budget
@@ -445,13 +448,13 @@ the macros take 55.19 mW.
 
 In the chip the drop inside the block adds to the drop of the package and of
 the chip's grid ahead of the bump landings, so the specification's limit of 2%
-per rail is shared between them. The sign-off of run r29 measured the static
+per rail is shared between them. The sign-off of run r31 measured the static
 drop of the block from ideal supplies at the landings (110 VDD and 120 VSS
 feed points on the M9 straps), with the workload power of 66.4 mW and a 0.70 V
 supply. The share that remains for the chip is given in the following table.
 
 =====  =============  ================  ============================================  =================
-Rail   Limit          Block, r29        Worst point                                   Left for the chip
+Rail   Limit          Block, r31        Worst point                                   Left for the chip
 =====  =============  ================  ============================================  =================
 VDD    2% (14.0 mV)   0.80% (5.59 mV)   ``u_meta_queue/u_queue/u_ram`` (175.0, 16.1)  1.20% (8.42 mV)
 VSS    2% (14.0 mV)   0.96% (6.71 mV)   ``u_tagged/u_table1/u_ram`` (10.5, 100.3)     1.04% (7.30 mV)
@@ -498,7 +501,7 @@ layout. A chip-level DRC or LVS sees them as empty cells.
 
 The written ``bpu_func.sdc`` holds ``scan_en`` at 0 by case analysis and sets
 no multicycle path on the scan pins, and both models are written with it. The
-sign-off of run r29 timed the functional mode in the same way. The flow itself
+sign-off of run r31 timed the functional mode in the same way. The flow itself
 reads constraints of its own, which leave ``scan_en`` free so that shift paths
 get their hold repair, and sign-off never reads them. The sign-off runs up to
 run r17 received the flow's setting in their environment. They timed the
@@ -507,23 +510,26 @@ the scan inputs and scan enables, and their figures include paths from
 ``scan_en`` that the written constraints hold constant. Both written SDCs
 carry the aged derates of the slow corner.
 
-The sign-off command passes run r29 (SIGNOFF PASS). Setup is met by 19.5 ps
-at SS. Hold is met in both modes by 10.5 ps at FF, 22.7 ps at SS and 18.2 ps
+The sign-off command passes run r31 (SIGNOFF PASS). Setup is met by 19.6 ps
+at SS. Hold is met in both modes by 10.3 ps at FF, 22.0 ps at SS and 18.1 ps
 at TT. The transition limits are met at every corner, and the port-register
-skew of ``clk`` is 36.7 ps at SS against the bound of 62.5 ps (Section 4.1).
-The project's own check of clock wire by layer finds 116.26 um of trunk
-wire below M5 beyond pin access (Section 4.1), against the specification's
-rule of pin access only. Four attempts have not removed it, and it stays on
-the list of pending items with that figure.
+skew of ``clk`` is 36.6 ps at SS against the bound of 62.5 ps (Section 4.1).
+The project's own check of clock wire by layer finds 101.05 um of trunk
+wire and 300 vias below M5 beyond pin access (Section 4.1), against the
+specification's rule of pin access only. The trunk reroute stage of run r31
+took it from 116.27 um; the lift of the trunk guides, which the current
+flow adds, left 56.06 um and 304 vias on r29's hold-round database (run
+r33) and has not run in a whole run. The item stays on the list of pending
+items with r31's figure.
 
 10. Sources
 ===========
 
-The figures were read from the sign-off report of run r29 (its timing, clock,
+The figures were read from the sign-off report of run r31 (its timing, clock,
 IR and power items), the hand-off views of that run, and the project's checks
 on its final database. The tile currents come from the flow's estimate on
 run r06, and the transition of ``scan_out[0]`` from the sign-off of run r14,
-because the sign-off of run r29 reports only the worst pin of the block.
+because the sign-off of run r31 reports only the worst pin of the block.
 Nothing was run for this document. No model exists at TT, the IR drop was
 analysed in the functional mode only, and no chip-level clock balancing, IR
 analysis or DRC has been run with these views.

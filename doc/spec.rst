@@ -993,6 +993,46 @@ stopped once on the SE pin of ``u_fetch_loop/g_thread[0].fetch_ok_q``, routed
 clean at the second session in 20 minutes and met hold at both corners on
 its own extraction (runs/r18_hold_round.rst).
 
+The route ends with a stage that draws the clock-trunk nets again
+(flow/trunk_route.tcl) on the database of the last hold round. Its list
+(scripts/trunk_reroute_nets.py) holds each trunk net with wire below M5
+beyond pin access, the trunk nets with M5 or M6 wire within 0.6 um of those
+pieces, and every other net with M5 or M6 wire there, except nets with a
+port, which keep their wires. The listed nets lose their wires. The first
+detailed route draws the trunk nets alone: the other listed nets have their
+pins disconnected and their guides kept aside for it, and get both back for
+the second detailed route, which draws them round the new trunk wires. The
+detailed router weighs a trunk net like any other net, so where signal wire
+holds the M5 or M6 tracks of a trunk guide it takes a hop down to M4 or M3
+rather than rip that wire up. Nets marked special in place of the
+disconnected pins stopped the router (DRT-0218 on their guides, and,
+without the guides, a crash while the pins' access points were written
+back), and a net with a port cannot be disconnected, since the router reads
+every port's net.
+
+Before the first pass, the trunk nets' own guides below M5 beyond the
+gcells of their pins are lifted two layers (M4 to M6, M3 to M5), one gcell
+wider across their direction, with the old layer and the layer between kept
+in their end gcells (flow/trunk_guides.tcl). The first global route gives
+the trunk no such guide, but the incremental routes after the clock edits
+of the global-route stage do: r29's database after the first route holds
+none, and after the edits 76.4 um of M4 guides beyond one gcell on 10 trunk
+nets (r26: 62.7 um), among them the nets above which clock gates were
+moved. The detailed router follows them: 45.98 of r29's 116.27 um of trunk
+wire below M5 beyond pin access lay on the net's own guide (r26: 16.30 of
+101.27 um).
+
+On r29's hold-round database the stage without the lift (run r32) listed
+231 trunk nets and 1,367 other nets and left 101.05 um and 300 vias below
+M5 beyond pin access on 84 nets, 45.79 um of it on the net's own guide;
+with the lift (run r33) it left 56.06 um and 304 vias on 85 nets, 1.82 um
+on the net's own guide. Both passes ended with no violation, and the
+stage's own timing report on its extraction reads setup and hold met. Run
+r31, the whole flow with the stage without the lift, repeated r29 up to
+the stage and ended at 101.05 um and 300 vias on 84 nets. Most
+of the vias left are changes of M5 track through an M4 jog of about 0.1 um
+(115 of the 142 vias farther than 3 um from a pin of the net in r33).
+
 12.2 Scan
 ---------
 

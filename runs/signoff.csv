@@ -8,13 +8,13 @@ bpu,core_area_um2,23096.6
 bpu,die_area_um2,24466.9
 bpu,excepted_endpoints,205
 bpu,exceptions,8
-bpu,hold_slack_ns,0.010484
+bpu,hold_slack_ns,0.010336
 bpu,max_delays_ns,1.25
 bpu,period_ns,1.25
-bpu,power_mw,66.3683
+bpu,power_mw,66.3678
 bpu,prediction_slots_lost,-227
-bpu,setup_slack_ns,0.019487
+bpu,setup_slack_ns,0.019576
 bpu,synth_cells,45753
 bpu,timed_endpoints,26434
 bpu,update_intake_shortfall,0
-bpu,wire_length_um,438880
+bpu,wire_length_um,438936

@@ -8,7 +8,7 @@ stored target with a 64-bit secret of the thread. It is implemented as one flat
 block on ASAP7 with OpenROAD-flow-scripts at 800 MHz at the aged slow corner,
 with ten SRAM macros.
 
-![bpu final database of run r29 (commit 9f72089), cells coloured by unit, macros grey](runs/r29_final.png)
+![bpu final database of run r31 (commit d454e97), cells coloured by unit, macros grey](runs/r31_final.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and ordering
 rules are in [doc/interface.rst](doc/interface.rst), the review findings
@@ -18,27 +18,38 @@ the chip team's notes are in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 The block is **signed off** by the sign-off command, with one target of the
-hand-off sheet open, the clock-trunk wire below M5 (below). Run r29 is
-`make signoff` on a clean clone of commit 9f72089 on eleven threads
-([runs/r29_entry_cancel.rst](runs/r29_entry_cancel.rst)). The sign-off
+hand-off sheet open, the clock-trunk wire below M5 (below). Run r31 is
+`make signoff` on a clean clone of commit d454e97 on twelve threads
+([runs/r31_trunk_reroute.rst](runs/r31_trunk_reroute.rst)). The sign-off
 command ended with this line:
 
     SIGNOFF PASS bpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The RTL and flow of r29 are those of the current commit. Commit ce5f939
-adds a bench phase, and the later commits update the documents; the
-function checks (`signoff run --only lock,design,bench,mutants,coverage`)
-pass on ce5f939 too. Setup is met by 19.5 ps at SS, hold by 10.5 ps at FF,
-the port-register skew of `clk` is 36.7 ps at SS against its bound of
-62.5 ps, and the transition limits are met in both modes at every corner.
+The RTL of r31 is that of the current commit. Its flow holds the trunk
+reroute stage (below) without the lift of the trunk guides that commit
+7976bc0 adds; the later commits update the documents. Setup is met by
+19.6 ps at SS, hold by 10.3 ps at FF, the port-register skew of `clk` is
+36.6 ps at SS against its bound of 62.5 ps, and the transition limits are
+met in both modes at every corner.
 
 `make signoff` itself exits with an error, because the project's own check
-of clock wire by layer fails in the same run: 116.26 um of clock-trunk wire
-and 289 vias below M5 beyond pin access, on 95 of 578 trunk nets, against
+of clock wire by layer fails in the same run: 101.05 um of clock-trunk wire
+and 300 vias below M5 beyond pin access, on 84 of 578 trunk nets, against
 the specification's rule of pin access only (r19: 72.88 um and 291 vias on
-98 of 604; r26: 101.27 um and 302 vias on 101 of 573). The cause of the
-growth since r19 has not been found, and the item stands in
-[signoff/pending](signoff/pending) with r29's figure.
+98 of 604; r29: 116.26 um and 289 vias on 95 of 578). The item stands in
+[signoff/pending](signoff/pending) with r31's figure. Two causes of r29's
+figure were found. The incremental global routes after the clock edits give
+trunk nets guides on M4, which the first global route does not, and 45.98
+um of r29's trunk wire below M5 lay on them. The rest lay where the
+detailed router hops down to M4 or M3 beside other nets' wire on M5 and M6.
+Since commit cdc5c25 the route ends with a stage that draws the trunk nets
+again, alone, and then the nets that had M5 or M6 wire beside their pieces
+below M5 (specification Section 12.1). r31 repeated r29 up to that stage
+(the stage listed the same nets on both), and the stage left 101.05 um.
+Commit 7976bc0 adds the lift of the trunk guides below M5 to that stage: on
+r29's hold-round database (run r33) it left 56.06 um and 304 vias on 85
+nets, below r19's length but above its via count, most vias being M5 track
+changes through a short M4 jog. That flow has not run whole.
 
 The RTL mends the key handshake through a core reset, drives `key_ack` from
 one flop and lets a redirect in an `ovr_` cycle of its thread cancel the
@@ -63,11 +74,9 @@ lay more than 55 ps from the mean on the ECO's extraction. Runs r27 and r28
 are in [runs/r26_cancel_gate.rst](runs/r26_cancel_gate.rst).
 
 The RTL is frozen at `HIST_LEN` 192. The testbench, mutant and coverage bars
-are met in r29 and on commit ce5f939 (`signoff run --only
-lock,design,bench,mutants,coverage`); the one surviving mutant is shown
-unobservable by the proof `formal-idle-read`. The floorplan places the
-outline fixed at RTL freeze, and r29's netlist of 45,753 cells fills it to
-56.87%.
+are met in r31; the one surviving mutant is shown unobservable by the proof
+`formal-idle-read`. The floorplan places the outline fixed at RTL freeze,
+and r31's netlist of 45,753 cells fills it to 56.87%.
 
 Every script under flow/ and scripts/ runs in `make signoff` except the two
 that draw the pictures (scripts/layout_picture.py and
@@ -86,23 +95,23 @@ The outline was fixed at RTL freeze and is given in the following table.
 | Core | 193.536 x 119.340 um |
 | die_area_um2 | 24,466.9 |
 
-The targets of the hand-off sheet against the figures of run r29 (commit
-9f72089) are given in the following table. Every timing and power figure
+The targets of the hand-off sheet against the figures of run r31 (commit
+d454e97) are given in the following table. Every timing and power figure
 rests on the typical-only SRAM views and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, aged SS with OCV | WNS >= 0 | +19.5 ps at SS in func (`redir_tid` to a history bit of thread 0); met in shift and at TT and FF | r29 |
-| Hold, SS and FF | >= 0 | +10.5 ps at FF, +22.7 ps at SS and +18.2 ps at TT, in both modes | r29 |
-| Port-register skew | 5% of the period (62.5 ps) | 36.7 ps at SS, 26.0 ps at TT and 22.5 ps at FF, all 1,301 port registers of clk within; key_clk 18.8 ps at SS | r29 |
-| Transition, data / clock | 120 / 70 ps | met at every corner (worst data pin 111.2 ps at SS, register clock pin 41.6 ps at TT) | r29 |
-| SLVT share | <= 35% of cells | 6.8% (3,704 of 54,785 standard cells) | r29 |
-| Clock-trunk wire below M5 | pin access only | 116.26 um and 289 vias beyond pin access on 95 of 578 trunk nets, open | r29 |
-| Static IR drop | 2% per rail | worst rail 0.96% (VSS, 6.71 mV) | r29 |
-| Placed cells | about 48,000 | 47,967 at placement; 54,785 standard cells in the final database with the tree, hold and repair buffers | r29 |
-| Power, bench workload at TT | | 66.37 mW, of which 55.19 mW in the macros | r29 |
-| Prediction slots lost | <= 0 | -227 (3,000 cycles, 2,447 predictions, 390 rewrites) | r29, bench workload |
-| Update intake shortfall | <= 1 | 0 (1,500 updates in 3,000 cycles) | r29, bench workload |
+| Setup, aged SS with OCV | WNS >= 0 | +19.6 ps at SS in func (`redir_tid` to a history bit of thread 0); met in shift and at TT and FF | r31 |
+| Hold, SS and FF | >= 0 | +10.3 ps at FF, +22.0 ps at SS and +18.1 ps at TT, in both modes | r31 |
+| Port-register skew | 5% of the period (62.5 ps) | 36.6 ps at SS, 26.2 ps at TT and 22.8 ps at FF, all 1,301 port registers of clk within; key_clk 19.0 ps at SS | r31 |
+| Transition, data / clock | 120 / 70 ps | met at every corner (worst data pin 110.2 ps at SS, register clock pin 41.6 ps at TT) | r31 |
+| SLVT share | <= 35% of cells | 6.8% (3,704 of 54,785 standard cells) | r31 |
+| Clock-trunk wire below M5 | pin access only | 101.05 um and 300 vias beyond pin access on 84 of 578 trunk nets, open | r31 |
+| Static IR drop | 2% per rail | worst rail 0.96% (VSS, 6.71 mV) | r31 |
+| Placed cells | about 48,000 | 47,967 at placement; 54,785 standard cells in the final database with the tree, hold and repair buffers | r31 |
+| Power, bench workload at TT | | 66.37 mW, of which 55.19 mW in the macros | r31 |
+| Prediction slots lost | <= 0 | -227 (3,000 cycles, 2,447 predictions, 390 rewrites) | r31, bench workload |
+| Update intake shortfall | <= 1 | 0 (1,500 updates in 3,000 cycles) | r31, bench workload |
 | Override latency | <= 4 cycles | 3 edges, asserted in every bench run | bench, current RTL |
 
 ## Use
@@ -115,7 +124,7 @@ Icarus Verilog and KLayout's Python module.
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage by `signoff` (the goals need a layout and are judged by the whole run), the flow to global placement with its checks, the early sign-off and the floorplan and scan target checks |
 | `make place` | synthesis, floorplan and placement under build/flow |
-| `make gds` | every stage on to the routed GDS: clock tree, global route, detailed route, ECO, fill and final reports |
+| `make gds` | every stage on to the routed GDS: clock tree, global route, detailed route, ECO, trunk reroute, fill and final reports |
 | `make views` | hand-off files in build/flow/views from the final database, listed in the table below |
 | `make signoff` | a clean rebuild to GDS and views, the whole `signoff run`, the project's own checks and the target checks |
 | `make signoff-checks` | the whole `signoff run`, the project's own checks and the target checks on what the stages built |
@@ -164,13 +173,14 @@ runs at one thread count do not always repeat.
 `make ci` took 10 minutes from a clean clone on eight threads (beside a
 detailed route of eight more), with the function checks beside the flow and
 the checks on the placed database side by side; one after the other they
-took 28 to 29 minutes. `make signoff` took 3 hours 14 minutes in run r29 on
-eleven threads, with r30's ECO stage on four threads beside it for its
-first 78 minutes. Its stage logs end 22 minutes after the start (clock
-tree), then at 48 (global route), 94 (detailed route), 151 (ECO with its
-full route), 177 (last hold round, two route sessions after a DRT-1231
-stop) and 181 (final report), and the views and the sign-off took the last
-14 minutes.
+took 28 to 29 minutes. `make signoff` took 3 hours 35 minutes in run r31 on
+twelve threads, with runs r32 and r33 (the trunk reroute stage alone, on six
+and then four threads) beside it for its first 149 minutes. Its stage logs
+end 17 minutes after the start (clock tree), then at 42 (global route), 86
+(detailed route), 132 (ECO with its full route), 155 (last hold round, two
+route sessions after a DRT-1231 stop), 198 (trunk reroute, two route
+passes) and 202 (final report), and the views and the sign-off took the
+last 13 minutes.
 
 ## Open items
 
