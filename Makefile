@@ -391,7 +391,7 @@ $(RESULTS)/5_4_eco_hold.odb: $(RESULTS)/5_4_eco.odb $(STAMPS)/eco_hold.src $(STA
 # draws them, with their guides below M5 lifted by flow/trunk_guides.tcl).
 # A stop with DRT-1231 on a pin lists that pin's net too, and
 # the stage runs again, as in the hold round; any other stop fails it.
-TRUNK_SCRIPTS   := flow/trunk_route.tcl flow/trunk_guides.tcl scripts/trunk_reroute_nets.py scripts/clock_layers.py \
+TRUNK_SCRIPTS   := flow/trunk_route.tcl flow/trunk_guides.tcl flow/wire_type.tcl scripts/trunk_reroute_nets.py scripts/clock_layers.py \
                    flow/timing_report.tcl flow/clock_nets.tcl
 TRUNK_LOG       := $(WORK)/logs/asap7/bpu/base/5_5_trunk
 TRUNK_LIST      := $(RESULTS)/5_5_trunk_nets.txt

@@ -8,7 +8,7 @@
 # blockers' pins are disconnected for the first detailed route, so that the
 # router draws the trunk nets alone, with the other wires kept; then they
 # are connected again and the second detailed route draws the blockers
-# round the new trunk wires.
+# round the new trunk wires, which it may not move (FIXED).
 #
 # Why: the detailed router weighs a trunk net like any other net. Where a
 # signal net's M6 or M5 wire takes the tracks that the trunk's guide runs
@@ -168,8 +168,30 @@ if {[llength $trunk_nets] == 0} {
     }
   }
   puts "trunk_route.tcl: $restored guides of the blockers put back"
+  # The router rips up and redraws any net in a region with a violation, so
+  # the second pass moved the trunk wires of the first: on r29's hold-round
+  # database the first pass left 50.05 um and 283 vias of trunk wire below
+  # M5 beyond pin access (run r36, a repeat of r33's first pass), and the
+  # second 56.06 um and 304 vias (r33). The router neither rips up nor
+  # redraws a net whose wire is FIXED, so every trunk wire is marked FIXED
+  # for the second pass and ROUTED again after it (wire_type.tcl).
+  source [file join [file dirname [info script]] wire_type.tcl]
+  set trunk_ndr [$block findNonDefaultRule clock_trunk]
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] == $trunk_ndr && [wire_type_set $net FIXED]} {
+      lappend held $net
+    }
+  }
+  puts "trunk_route.tcl: [llength $held] trunk wires held as FIXED"
   puts "trunk_route.tcl: second pass draws the [llength $blocker_nets] blockers"
   route_pass blockers $route_args
+  foreach net $held {
+    if {[wire_first_type $net] ne "FIXED"} {
+      error "trunk_route.tcl: trunk wire of [$net getName] not FIXED after the second pass"
+    }
+    wire_type_set $net ROUTED
+  }
   if {![design_is_routed]} {
     error "trunk_route.tcl: nets left unrouted"
   }
