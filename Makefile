@@ -264,12 +264,21 @@ check-key-ack:
 check-key-ack-self-test:
 	$(PYTHON) scripts/check_key_ack.py --self-test
 
+# The trunk stage holds the trunk wires FIXED while the second pass draws
+# the blockers (flow/wire_type.tcl): a wire written FIXED and ROUTED again
+# must keep its raw ops, and wires with ops that it does not write again
+# faithfully must stop it
+.PHONY: wire-type-self-test
+wire-type-self-test: $(RESULTS)/3_3_place_gp.odb
+	WIRE_TYPE_ODB=$(RESULTS)/3_3_place_gp.odb openroad -no_splash -no_init -threads 1 -exit scripts/wire_type_self_test.tcl
+
 # Landing checks. The function checks run beside the flow, the checks on
 # the placed database run side by side once it is built, and every step
 # runs whatever the others give, so one log shows every miss. The placed
 # database is taken as built (-o), since side-by-side makes that each
 # checked the stamps of every stage raced on their files.
-CI_PLACED_STEPS := early targets targets-self-test ci-flow-self-test check-key-ack check-key-ack-self-test
+CI_PLACED_STEPS := early targets targets-self-test ci-flow-self-test check-key-ack check-key-ack-self-test \
+                   wire-type-self-test
 
 .PHONY: ci
 ci:
