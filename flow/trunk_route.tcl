@@ -170,11 +170,13 @@ if {[llength $trunk_nets] == 0} {
   puts "trunk_route.tcl: $restored guides of the blockers put back"
   # The router rips up and redraws any net in a region with a violation, so
   # the second pass moved the trunk wires of the first: on r29's hold-round
-  # database the first pass left 50.05 um and 283 vias of trunk wire below
-  # M5 beyond pin access (run r36, a repeat of r33's first pass), and the
-  # second 56.06 um and 304 vias (r33). The router neither rips up nor
-  # redraws a net whose wire is FIXED, so every trunk wire is marked FIXED
-  # for the second pass and ROUTED again after it (wire_type.tcl).
+  # database the first pass drew 50.43 um and 287 vias of trunk wire below
+  # M5 beyond pin access (run r36, a repeat of r33's first pass, measured
+  # with the blockers connected again), and the second left 56.06 um and
+  # 304 vias (r33). The router neither rips up nor redraws a net whose wire
+  # is FIXED, so every trunk wire is marked FIXED for the second pass and
+  # ROUTED again after it (wire_type.tcl); with that, the second pass left
+  # every trunk wire of r36 as drawn (run r37).
   source [file join [file dirname [info script]] wire_type.tcl]
   set trunk_ndr [$block findNonDefaultRule clock_trunk]
   set held {}
