@@ -20,10 +20,13 @@ given in the Conness-BPU specification and the Conness-BPU interface.
 The figures below come from run r31, the ``make signoff`` of a clean clone of
 commit d454e97 (run record *r31 to r33 The clock-trunk nets drawn again
 ahead of the nets in their way*). Its RTL is that of the current commit;
-the flow of the current commit adds the lift of the trunk nets' guides
-below M5 to the trunk reroute stage (commit 7976bc0), which has run only on
-r29's hold-round database (run r33), not in a whole run, and the later
-commits change the documents. The sign-off command passes run r31 (SIGNOFF
+the flow of the current commit adds to the trunk reroute stage the lift of
+the trunk nets' guides below M5 (commit 7976bc0) and trunk wires held FIXED
+in its second pass (commits b9f2cc6 and a2d0fb4). Those have run on r29's
+hold-round database (runs r33 and r37); the whole run of b9f2cc6 (r38)
+stopped in the stage (run record *r34 to r38 Trunk wires held FIXED while
+the trunk stage draws the blockers*), and the flow of a2d0fb4 has not run
+whole. The later commits change comments, tests and the documents. The sign-off command passes run r31 (SIGNOFF
 PASS). Setup, hold, the port-register skew and the transition limits are
 met in both modes at every corner. The project's own check of clock wire by
 layer fails in the same run (101.05 um of trunk wire and 300 vias below M5
@@ -517,10 +520,12 @@ skew of ``clk`` is 36.6 ps at SS against the bound of 62.5 ps (Section 4.1).
 The project's own check of clock wire by layer finds 101.05 um of trunk
 wire and 300 vias below M5 beyond pin access (Section 4.1), against the
 specification's rule of pin access only. The trunk reroute stage of run r31
-took it from 116.27 um; the lift of the trunk guides, which the current
-flow adds, left 56.06 um and 304 vias on r29's hold-round database (run
-r33) and has not run in a whole run. The item stays on the list of pending
-items with r31's figure.
+took it from 116.27 um. On r29's hold-round database the lift of the trunk
+guides, which the current flow adds, left 56.06 um and 304 vias (run r33),
+and the trunk wires held FIXED in the stage's second pass, which the
+current flow adds too, 50.43 um and 287 vias (run r37); the current flow
+has not run whole. The item stays on the list of pending items with r31's
+figure.
 
 10. Sources
 ===========

@@ -1022,16 +1022,28 @@ moved. The detailed router follows them: 45.98 of r29's 116.27 um of trunk
 wire below M5 beyond pin access lay on the net's own guide (r26: 16.30 of
 101.27 um).
 
+The second pass runs with every trunk wire FIXED (flow/wire_type.tcl
+writes each wire again with its paths FIXED, and ROUTED after the pass), so
+that the router neither rips up nor redraws the trunk wires of the first
+pass while it draws the other nets round them. A trunk wire that the
+router writes again all the same is listed, with whether its shapes
+changed.
+
 On r29's hold-round database the stage without the lift (run r32) listed
 231 trunk nets and 1,367 other nets and left 101.05 um and 300 vias below
 M5 beyond pin access on 84 nets, 45.79 um of it on the net's own guide;
 with the lift (run r33) it left 56.06 um and 304 vias on 85 nets, 1.82 um
-on the net's own guide. Both passes ended with no violation, and the
-stage's own timing report on its extraction reads setup and hold met. Run
-r31, the whole flow with the stage without the lift, repeated r29 up to
-the stage and ended at 101.05 um and 300 vias on 84 nets. Most
-of the vias left are changes of M5 track through an M4 jog of about 0.1 um
-(115 of the 142 vias farther than 3 um from a pin of the net in r33).
+on the net's own guide. In r33 the second pass had redrawn trunk wires of
+the first, which had drawn 50.43 um and 287 vias on 81 nets (run r36);
+with the trunk wires FIXED the second pass left them as drawn (run r37,
+50.43 um and 287 vias). Every pass ended with no violation, and the stage's
+own timing report on its extraction reads setup and hold met in r32 and
+r33. Run r31, the whole flow with the stage without the lift, repeated r29
+up to the stage and ended at 101.05 um and 300 vias on 84 nets. Run r38,
+the whole flow with the lift and the FIXED wires, repeated r29 up to the
+stage, which stopped after its second pass because the router had written
+one trunk wire again (``delaynet_43_clk``); the stage now lists such wires
+instead of stopping, and has not run in a whole run since.
 
 12.2 Scan
 ---------

@@ -27,7 +27,9 @@ command ended with this line:
 
 The RTL of r31 is that of the current commit. Its flow holds the trunk
 reroute stage (below) without the lift of the trunk guides that commit
-7976bc0 adds; the later commits update the documents. Setup is met by
+7976bc0 adds and without the FIXED trunk wires of commits b9f2cc6 and
+a2d0fb4; the other later commits update comments, tests and the
+documents. Setup is met by
 19.6 ps at SS, hold by 10.3 ps at FF, the port-register skew of `clk` is
 36.6 ps at SS against its bound of 62.5 ps, and the transition limits are
 met in both modes at every corner.
@@ -48,8 +50,17 @@ below M5 (specification Section 12.1). r31 repeated r29 up to that stage
 (the stage listed the same nets on both), and the stage left 101.05 um.
 Commit 7976bc0 adds the lift of the trunk guides below M5 to that stage: on
 r29's hold-round database (run r33) it left 56.06 um and 304 vias on 85
-nets, below r19's length but above its via count, most vias being M5 track
-changes through a short M4 jog. That flow has not run whole.
+nets, below r19's length but above its via count. The stage's second pass,
+which draws the other nets, had ripped up and redrawn trunk wires of the
+first, which had left 50.43 um and 287 vias on 81 nets (run r36). Since
+commit b9f2cc6 the second pass runs with every trunk wire FIXED, which the
+router neither rips up nor redraws, and on r36's database it left the trunk
+wires as drawn, 50.43 um and 287 vias (run r37). Run r38, `make signoff`
+of a clean clone of b9f2cc6, repeated r29 up to the stage, but after the
+second pass the router had written one trunk wire again as ROUTED
+(`delaynet_43_clk`) and the stage stopped on its own check; commit a2d0fb4
+lists such wires and goes on. That flow has not run whole
+([runs/r38_trunk_fixed.rst](runs/r38_trunk_fixed.rst)).
 
 The RTL mends the key handshake through a core reset, drives `key_ack` from
 one flop and lets a redirect in an `ovr_` cycle of its thread cancel the
@@ -122,7 +133,7 @@ Icarus Verilog and KLayout's Python module.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage by `signoff` (the goals need a layout and are judged by the whole run), the flow to global placement with its checks, the early sign-off and the floorplan and scan target checks |
+| `make ci` | the test command: lock, design, bench, mutants and coverage by `signoff` (the goals need a layout and are judged by the whole run), the flow to global placement with its checks, the early sign-off, the floorplan and scan target checks and the self-test of the trunk stage's FIXED wires |
 | `make place` | synthesis, floorplan and placement under build/flow |
 | `make gds` | every stage on to the routed GDS: clock tree, global route, detailed route, ECO, trunk reroute, fill and final reports |
 | `make views` | hand-off files in build/flow/views from the final database, listed in the table below |
@@ -133,6 +144,7 @@ Icarus Verilog and KLayout's Python module.
 | `make check-lef` | the abstract LEF against the final die, the pin edges and layers of the floorplan, and the power pins on M9 |
 | `make check-model` | setup, hold and clock-to-output of both timing models, on ports of every interface, against the final block's own timing at the same corner |
 | `make check-lef-self-test`, `check-model-self-test`, `check-own-self-test` | each check on its bad input from tests/cases, where it must fail |
+| `make wire-type-self-test` | flow/wire_type.tcl on the placed database: a wire written FIXED and ROUTED again keeps its raw ops, and the wires of tests/cases/wire_type_short.tcl stop it |
 | `make redo-cts`, `redo-cts-repair`, `redo-grt`, `redo-route`, `redo-eco`, `redo-final`, `redo-gds` | one stage again from the database before it |
 | `make formal-idle-read` | the proof that the update unit's idle metadata reads change no output (the surviving mutant, see doc/spec.rst section 15); `formal-idle-read-self-test` shows it failing on an observable mutant |
 | `tb/run.sh` | the testbench runs against the RTL, outside the sign-off command |
