@@ -24,9 +24,10 @@ the flow of the current commit adds to the trunk reroute stage the lift of
 the trunk nets' guides below M5 (commit 7976bc0) and trunk wires held FIXED
 in its second pass (commits b9f2cc6 and a2d0fb4). Those have run on r29's
 hold-round database (runs r33 and r37); the whole run of b9f2cc6 (r38)
-stopped in the stage (run record *r34 to r38 Trunk wires held FIXED while
-the trunk stage draws the blockers*), and the flow of a2d0fb4 has not run
-whole. The later commits change comments, tests and the documents. The sign-off command passes run r31 (SIGNOFF
+stopped in the stage, and r39 ran r38's build on from the stage with the
+flow of a2d0fb4 (run record *r34 to r39 Trunk wires held FIXED while the
+trunk stage draws the blockers*); no clean clone of the current flow has
+run whole. The later commits change comments, tests and the documents. The sign-off command passes run r31 (SIGNOFF
 PASS). Setup, hold, the port-register skew and the transition limits are
 met in both modes at every corner. The project's own check of clock wire by
 layer fails in the same run (101.05 um of trunk wire and 300 vias below M5
@@ -523,9 +524,12 @@ specification's rule of pin access only. The trunk reroute stage of run r31
 took it from 116.27 um. On r29's hold-round database the lift of the trunk
 guides, which the current flow adds, left 56.06 um and 304 vias (run r33),
 and the trunk wires held FIXED in the stage's second pass, which the
-current flow adds too, 50.43 um and 287 vias (run r37); the current flow
-has not run whole. The item stays on the list of pending items with r31's
-figure.
+current flow adds too, 50.43 um and 287 vias (run r37, its second pass in
+a session of its own). Run r39, the current flow's trunk stage and the
+stages after it on the hold-round database of r38 (a clean clone whose
+earlier stages repeated r29), passed sign-off with 56.06 um and 304 vias:
+with both passes in one session the router wrote the FIXED trunk wires
+again. The item stays on the list of pending items.
 
 10. Sources
 ===========

@@ -1035,15 +1035,20 @@ M5 beyond pin access on 84 nets, 45.79 um of it on the net's own guide;
 with the lift (run r33) it left 56.06 um and 304 vias on 85 nets, 1.82 um
 on the net's own guide. In r33 the second pass had redrawn trunk wires of
 the first, which had drawn 50.43 um and 287 vias on 81 nets (run r36);
-with the trunk wires FIXED the second pass left them as drawn (run r37,
-50.43 um and 287 vias). Every pass ended with no violation, and the stage's
+with the trunk wires FIXED the second pass, run in a session of its own on
+the database written after the first, left them as drawn (run r37, 50.43
+um and 287 vias). Every pass ended with no violation, and the stage's
 own timing report on its extraction reads setup and hold met in r32 and
 r33. Run r31, the whole flow with the stage without the lift, repeated r29
 up to the stage and ended at 101.05 um and 300 vias on 84 nets. Run r38,
 the whole flow with the lift and the FIXED wires, repeated r29 up to the
 stage, which stopped after its second pass because the router had written
 one trunk wire again (``delaynet_43_clk``); the stage now lists such wires
-instead of stopping, and has not run in a whole run since.
+instead of stopping. Run r39, that stage and the later ones on r38's
+build, listed all 578 trunk wires as written again, 19 with new shapes, and
+ended at r33's 56.06 um and 304 vias: with both passes in one session the
+router does not hold the FIXED wires, so the passes need two sessions,
+which the stage does not have yet.
 
 12.2 Scan
 ---------

@@ -175,8 +175,11 @@ if {[llength $trunk_nets] == 0} {
   # with the blockers connected again), and the second left 56.06 um and
   # 304 vias (r33). The router neither rips up nor redraws a net whose wire
   # is FIXED, so every trunk wire is marked FIXED for the second pass and
-  # ROUTED again after it (wire_type.tcl); with that, the second pass left
-  # every trunk wire of r36 as drawn (run r37).
+  # ROUTED again after it (wire_type.tcl). Run in a session of its own on
+  # r36's database, the second pass left every trunk wire as drawn (run
+  # r37); with both passes in this one session it wrote all 578 trunk wires
+  # again, 19 with new shapes, and the figure stayed r33's (run r39), so the
+  # hold needs the second pass in a session of its own.
   source [file join [file dirname [info script]] wire_type.tcl]
   set trunk_ndr [$block findNonDefaultRule clock_trunk]
   set held {}

@@ -2,8 +2,10 @@
 # wire_type.tcl  Routed wires of a net marked FIXED or ROUTED
 #------------------------------------------------------------------------------
 # The detailed router takes a net as fixed when the first path of its wire
-# is FIXED, and then neither rips it up nor redraws it in any iteration; the
-# other nets are drawn round it. wire_type_set writes the net's wire again,
+# is FIXED as it reads the database, and then neither rips it up nor
+# redraws it; the other nets are drawn round it. A net that an earlier
+# detailed route of the same session drew is not read again that way: the
+# router wrote every such wire again (run r39). wire_type_set writes the net's wire again,
 # op by op, with every path of the given type, and leaves its geometry as it
 # was. wire_stream gives the decoded ops without their types, so that a
 # caller can compare the wire before and after. An op that the wires of this

@@ -1,10 +1,10 @@
 ..
    ----------------------------------------------------------------------------
-   r38_trunk_fixed.rst  Runs r34 to r38: trunk wires held in the trunk stage
+   r38_trunk_fixed.rst  Runs r34 to r39: trunk wires held in the trunk stage
    ----------------------------------------------------------------------------
 
 ###########################################################################
-r34 to r38  Trunk wires held FIXED while the trunk stage draws the blockers
+r34 to r39  Trunk wires held FIXED while the trunk stage draws the blockers
 ###########################################################################
 
 Run r33 left 56.06 um and 304 vias of clock-trunk wire below M5 beyond pin
@@ -12,8 +12,9 @@ access on r29's hold-round database, below r19's 72.88 um but above its
 291 vias. Runs r34 and r35 looked at the global-route guides that the
 trunk stage lifts, r36 and r37 at the two passes of the stage, and r38 is
 ``make signoff`` on a clean clone of commit b9f2cc6, which holds the trunk
-wires FIXED in the stage's second pass. Every timing figure rests on the
-typical-only SRAM views and is an estimate.
+wires FIXED in the stage's second pass; r39 ran r38's build on from the
+trunk stage with the flow of commit a2d0fb4. Every timing and power figure
+rests on the typical-only SRAM views and is an estimate.
 
 Probes before the run
 =====================
@@ -100,5 +101,56 @@ again.
 
 Commit a2d0fb4 lists each trunk wire that the second pass writes again,
 with whether its shapes changed, and goes on, so that the project's check
-of clock wire by layer judges the result. That flow has not run whole.
-The signed-off layout is still r31's.
+of clock wire by layer judges the result.
+
+Run r39
+=======
+
+r39 updated r38's clone to commit a2d0fb4 and ran ``make gds views`` and
+``make signoff-checks`` on eleven threads in r38's build, from 05:29. Only
+the trunk stage's sources had changed, so the stages up to the hold round
+are r38's and only the trunk stage and those after it ran again. r39 is
+not a ``make signoff`` of a clean clone, and its figures are not those of
+the README and the integration notes.
+
+The stage repeated r38's passes (first pass 678, 8, 1, 0 violations in 13
+minutes; second 6,017, 276, 148, 4, 0 in 25 minutes) and then listed all
+578 trunk wires as written again by the second pass, 19 of them with
+changed shapes, among them 17 nets of the choice-row clocks of
+``u_base``. The trunk wire below M5 beyond pin access came out at 56.06 um
+and 304 vias on 85 of 578 trunk nets, r33's figure to the hundredth. In
+one session the router did not hold the FIXED wires: the first pass had
+drawn them in the same session, and the second wrote every one of them
+again. In r37 the second pass ran in a session of its own on the database
+written after the first, and held every trunk wire. Holding the trunk
+wires therefore needs the two passes in two sessions, which the flow does
+not do yet.
+
+The sign-off command ended::
+
+    SIGNOFF PASS bpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks passed except the clock wire by layer, so
+``make signoff-checks`` exited with an error; the target checks pass.
+
+============================  ====================  ====================
+Figure                        r31                   r39
+============================  ====================  ====================
+Setup, SS                     +19.6 ps              +19.9 ps
+Hold, FF                      +10.3 ps              +10.3 ps
+Hold, SS / TT                 +22.0 / +18.1 ps      +20.9 / +18.1 ps
+Port-register skew, SS        36.6 ps               36.7 ps
+Data transition, SS           110.2 ps              110.1 ps
+Clock pin transition, TT      41.6 ps               41.6 ps
+Standard cells, final         54,785                54,785
+SLVT share                    6.8%                  6.8%
+Power, bench workload, TT     66.37 mW              66.37 mW
+Worst IR drop (VSS)           0.96% (6.71 mV)       0.96% (6.71 mV)
+Trunk wire below M5           101.05 um, 300 vias   56.06 um, 304 vias
+Longest trunk piece below M5  16.47 um              5.62 um
+============================  ====================  ====================
+
+The lift of the trunk guides thus took the whole flow's figure below r19's
+length (72.88 um), with the via count still above r19's 291. The
+signed-off layout of the README is still r31's. The picture of r39's final
+database is runs/r39_final.png.

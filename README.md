@@ -54,12 +54,17 @@ nets, below r19's length but above its via count. The stage's second pass,
 which draws the other nets, had ripped up and redrawn trunk wires of the
 first, which had left 50.43 um and 287 vias on 81 nets (run r36). Since
 commit b9f2cc6 the second pass runs with every trunk wire FIXED, which the
-router neither rips up nor redraws, and on r36's database it left the trunk
-wires as drawn, 50.43 um and 287 vias (run r37). Run r38, `make signoff`
-of a clean clone of b9f2cc6, repeated r29 up to the stage, but after the
-second pass the router had written one trunk wire again as ROUTED
-(`delaynet_43_clk`) and the stage stopped on its own check; commit a2d0fb4
-lists such wires and goes on. That flow has not run whole
+router neither rips up nor redraws, and on r36's database, in a session of
+its own, it left the trunk wires as drawn, 50.43 um and 287 vias (run r37).
+Run r38, `make signoff` of a clean clone of b9f2cc6, repeated r29 up to the
+stage, which stopped on its own check because the router had written a
+trunk wire again as ROUTED; commit a2d0fb4 lists such wires and goes on.
+Run r39 ran r38's build on from the stage with that flow: with both passes
+in one session the router wrote all 578 trunk wires again, 19 with new
+shapes, and the figure came out at r33's 56.06 um and 304 vias on 85 nets,
+with SIGNOFF PASS and setup, hold, skew and transitions met; r39 is not a
+run of a clean clone. Holding the trunk wires needs the second pass in a
+session of its own, which the flow does not do yet
 ([runs/r38_trunk_fixed.rst](runs/r38_trunk_fixed.rst)).
 
 The RTL mends the key handshake through a core reset, drives `key_ack` from
