@@ -402,9 +402,12 @@ $(RESULTS)/5_4_eco_hold.odb: $(RESULTS)/5_4_eco.odb $(STAMPS)/eco_hold.src $(STA
 # draws them, with their guides below M5 lifted by flow/trunk_guides.tcl).
 # The two passes run in sessions of their own (TRUNK_PASS), since the
 # router keeps the FIXED trunk wires of the first only when it reads them
-# from a database. A stop with DRT-1231 on a pin in either pass lists that
-# pin's net too, and the stage runs again from the first pass, as in the
-# hold round; any other stop fails it.
+# from a database; a third session runs the router's design-rule check over
+# the die and draws again the nets that its markers name beside a trunk
+# net, since the router's own count missed such a marker in r42. A stop
+# with DRT-1231 on a pin in any session lists that pin's net too, and the
+# stage runs again from the first pass, as in the hold round; any other
+# stop fails it.
 TRUNK_SCRIPTS   := flow/trunk_route.tcl flow/trunk_guides.tcl flow/wire_type.tcl scripts/trunk_reroute_nets.py scripts/clock_layers.py \
                    flow/timing_report.tcl flow/clock_nets.tcl
 TRUNK_LOG       := $(WORK)/logs/asap7/bpu/base/5_5_trunk
@@ -414,14 +417,17 @@ $(RESULTS)/5_5_trunk.odb: $(RESULTS)/5_4_eco_hold.odb $(STAMPS)/trunk.src $(STAM
 	rm -f $@
 	openroad -no_splash -no_init -threads 1 -python -exit scripts/trunk_reroute_nets.py $< $(TRUNK_LIST)
 	for attempt in 1 2 3 4 5 6 7 8; do \
-	  rm -f $(RESULTS)/5_5_trunk_drawn.odb $(TRUNK_LOG)_$$attempt.log $(TRUNK_LOG)_$${attempt}_blockers.log; \
+	  rm -f $(RESULTS)/5_5_trunk_drawn.odb $(RESULTS)/5_5_trunk_blocked.odb \
+	    $(TRUNK_LOG)_$$attempt.log $(TRUNK_LOG)_$${attempt}_blockers.log $(TRUNK_LOG)_$${attempt}_mend.log; \
 	  if TRUNK_PASS=trunks $(ORFS) run RUN_SCRIPT=$(abspath flow/trunk_route.tcl) \
 	       RUN_LOG_NAME_STEM=5_5_trunk_$$attempt && \
 	     TRUNK_PASS=blockers $(ORFS) run RUN_SCRIPT=$(abspath flow/trunk_route.tcl) \
-	       RUN_LOG_NAME_STEM=5_5_trunk_$${attempt}_blockers; then \
+	       RUN_LOG_NAME_STEM=5_5_trunk_$${attempt}_blockers && \
+	     TRUNK_PASS=mend $(ORFS) run RUN_SCRIPT=$(abspath flow/trunk_route.tcl) \
+	       RUN_LOG_NAME_STEM=5_5_trunk_$${attempt}_mend; then \
 	    break; \
 	  fi; \
-	  pin=$$(cat $(TRUNK_LOG)_$$attempt.log $(TRUNK_LOG)_$${attempt}_blockers.log 2>/dev/null | \
+	  pin=$$(cat $(TRUNK_LOG)_$$attempt.log $(TRUNK_LOG)_$${attempt}_blockers.log $(TRUNK_LOG)_$${attempt}_mend.log 2>/dev/null | \
 	         sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p'); \
 	  if [ -z "$$pin" ]; then exit 1; fi; \
 	  echo "trunk reroute: DRT-1231 on $$pin in attempt $$attempt, routed again"; \

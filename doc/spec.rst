@@ -1068,8 +1068,21 @@ one trunk wire again (``delaynet_43_clk``); the stage now lists such wires
 instead of stopping. Run r39, that stage and the later ones on r38's
 build, listed all 578 trunk wires as written again, 19 with new shapes, and
 ended at r33's 56.06 um and 304 vias: with both passes in one session the
-router does not hold the FIXED wires, so the passes need two sessions,
-which the stage does not have yet.
+router does not hold the FIXED wires, so each pass runs in an OpenROAD
+session of its own, the first writing its database for the second.
+
+The router counts no violation of its own at the end of the second pass,
+but that count missed one: in r42 its stand-alone check (``drt::check_drc``)
+and sign-off both found an M4 corner-spacing marker between the trunk net
+``clknet_0_clk_regs`` and a net that the second pass drew beside it. A
+third session therefore runs the stand-alone check over the whole die,
+takes every marker that names a trunk net, draws again the other nets that
+such a marker names, with the trunk wires FIXED as in the second pass, and
+checks the die again. On r42's database it drew that one net again and the
+marker was gone (probe p43). Markers that name no trunk net are left to the
+router's own count and to sign-off, since the whole-die check also reports
+markers on the borders of its own work regions (317 on r42's database,
+where sign-off found the one).
 
 12.2 Scan
 ---------

@@ -10,39 +10,38 @@
 # are connected again and the second detailed route draws the blockers
 # round the new trunk wires, which it may not move (FIXED).
 #
-# The two passes run in two OpenROAD sessions, each a run of this script:
-# TRUNK_PASS=trunks reads 5_4_eco_hold.odb, draws the trunk nets, connects
-# the blockers again with their guides and writes 5_5_trunk_drawn.odb;
-# TRUNK_PASS=blockers reads that database, holds the trunk wires FIXED,
-# draws the blockers and writes 5_5_trunk.odb. The router keeps FIXED wires
-# that it reads from the database of a new session; with both passes in one
-# session it wrote every trunk wire again, some with new shapes.
+# The two passes and a mend run in three OpenROAD sessions, each a run of
+# this script: TRUNK_PASS=trunks reads 5_4_eco_hold.odb, draws the trunk
+# nets, connects the blockers again with their guides and writes
+# 5_5_trunk_drawn.odb; TRUNK_PASS=blockers reads that database, holds the
+# trunk wires FIXED, draws the blockers, runs the router's design-rule
+# check over the whole die and writes 5_5_trunk_blocked.odb;
+# TRUNK_PASS=mend reads that, draws again every net that a marker of that
+# check names beside a trunk net, with the trunk wires held FIXED as
+# before, checks the die again and writes 5_5_trunk.odb. The router keeps
+# FIXED wires that it reads from the database of a new session; with both
+# passes in one session it wrote every trunk wire again, some with new
+# shapes.
 #
-# Why: the detailed router weighs a trunk net like any other net. Where a
-# signal net's M6 or M5 wire takes the tracks that the trunk's guide runs
-# on, a hop down to M4 or M3 costs the trunk net less than the rip-up of the
-# signal wire, so it takes it; on r29's database 116.27 um of trunk wire
-# lay below M5 beyond pin access, 32.79 um of it as M4 hops under M6 signal
-# wires and 16.88 um as escapes under M5 signal wires. Drawn first, the
-# trunk nets find those tracks free, and the signal nets, whose guides allow
-# any layer from M2 to M7, go round them. Before the first pass the trunk
-# nets' own guides below M5, which the incremental global routes after the
-# clock edits give, are lifted to M5 and M6 (trunk_guides.tcl). On r29's
-# hold-round database the stage without the lift left 101.05 um of trunk
-# wire below M5 beyond pin access, 45.79 um of it on the trunk nets' own
-# guides, and with it 56.06 um, 1.82 um on their guides.
+# Why the mend: in r42 the second pass ended with 0 violations by the
+# router's own count, yet its stand-alone check (drt::check_drc) found an
+# M4 corner-spacing marker between the trunk net clknet_0_clk_regs and the
+# blocker u_update/net17019, and so did sign-off. A detailed route of r42's
+# database with every wire ROUTED did not report that marker either. Drawn
+# again with the trunk wires FIXED, in a session of its own, the net left
+# no marker there (probe p43, on r42's database).
 #
 # Exits with status 3 after DRT-1231, as eco_hold_route.tcl does, and with
 # an error on anything else.
-if {![info exists ::env(TRUNK_PASS)] || $::env(TRUNK_PASS) ni {trunks blockers}} {
-  error "trunk_route.tcl: TRUNK_PASS must be trunks or blockers"
+if {![info exists ::env(TRUNK_PASS)] || $::env(TRUNK_PASS) ni {trunks blockers mend}} {
+  error "trunk_route.tcl: TRUNK_PASS must be trunks, blockers or mend"
 }
 set pass $::env(TRUNK_PASS)
 source $::env(SCRIPTS_DIR)/load.tcl
-if {$pass eq "trunks"} {
-  load_design 5_4_eco_hold.odb 3_place.sdc
-} else {
-  load_design 5_5_trunk_drawn.odb 3_place.sdc
+switch -- $pass {
+  trunks   { load_design 5_4_eco_hold.odb 3_place.sdc }
+  blockers { load_design 5_5_trunk_drawn.odb 3_place.sdc }
+  mend     { load_design 5_5_trunk_blocked.odb 3_place.sdc }
 }
 source [file join [file dirname [info script]] clock_nets.tcl]
 
@@ -119,6 +118,112 @@ proc route_pass {name route_args} {
   }
 }
 
+# Every trunk wire marked FIXED, so that the next detailed route neither
+# rips it up nor redraws it; gives the held nets with their wires as drawn
+source [file join [file dirname [info script]] wire_type.tcl]
+proc trunk_hold {block} {
+  set trunk_ndr [$block findNonDefaultRule clock_trunk]
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] == $trunk_ndr && [wire_type_set $net FIXED]} {
+      lappend held [list $net [wire_stream [$net getWire]]]
+    }
+  }
+  puts "trunk_route.tcl: [llength $held] trunk wires held as FIXED"
+  return $held
+}
+
+# The held trunk wires marked ROUTED again. In run r38 the router still
+# wrote one trunk wire again as ROUTED (delaynet_43_clk), and the stage
+# stopped there. Each trunk wire that it wrote again is listed, with
+# whether its shapes changed, and the clock-layer check judges the result.
+proc trunk_release {held what} {
+  set rewritten 0
+  set moved 0
+  foreach record $held {
+    lassign $record net drawn
+    if {[wire_first_type $net] eq "FIXED"} {
+      wire_type_set $net ROUTED
+      continue
+    }
+    incr rewritten
+    if {[$net getWire] == "NULL"} {
+      incr moved
+      puts "trunk_route.tcl: trunk wire of [$net getName] written again by $what, without a wire"
+      continue
+    }
+    set same [expr {[wire_stream [$net getWire]] eq $drawn}]
+    if {!$same} {
+      incr moved
+    }
+    puts "trunk_route.tcl: trunk wire of [$net getName] written again by $what,\
+          [expr {$same ? {shapes as drawn} : {shapes changed}}]"
+    wire_type_set $net ROUTED
+  }
+  puts "trunk_route.tcl: $rewritten trunk wires written again by $what, $moved of them changed"
+}
+
+# The router's design-rule check over the whole die; gives the number of
+# markers and writes them to the report
+proc trunk_check {block report} {
+  set category [file rootname [file tail $report]]
+  drt::check_drc -output_file $report -marker_name $category
+  set found [$block findMarkerCategory $category]
+  if {$found == "NULL"} {
+    error "trunk_route.tcl: the check wrote no marker category $category"
+  }
+  return [$found getMarkerCount]
+}
+
+# The nets that a marker of a check report shares with a trunk net
+# ("srcs: net:NAME net:NAME ..."), other than trunk nets and supplies.
+# Only such markers come from drawing beside a FIXED trunk wire; the others
+# are the router's own business, and the whole-die check also reports
+# markers on the borders of its own work regions there, which a check of a
+# shifted region does not repeat. A marker on a trunk net that names no
+# other net is listed and left for sign-off.
+proc trunk_marker_nets {block report} {
+  set trunk_ndr [$block findNonDefaultRule clock_trunk]
+  set nets {}
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {![string match "srcs:*" $line]} {
+      continue
+    }
+    set trunk 0
+    set others {}
+    foreach source [lrange [split $line " "] 1 end] {
+      if {![string match "net:*" $source]} {
+        continue
+      }
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net == "NULL"} {
+        error "trunk_route.tcl: net $name of the check's report not found"
+      }
+      if {[$net getNonDefaultRule] == $trunk_ndr} {
+        set trunk 1
+      } elseif {![$net isSpecial]} {
+        lappend others $net
+      }
+    }
+    if {!$trunk} {
+      continue
+    }
+    if {[llength $others] == 0} {
+      puts "trunk_route.tcl: marker on a trunk wire with no other net to draw again: $line"
+    }
+    foreach net $others {
+      if {[lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  close $handle
+  return $nets
+}
+
 if {[llength $trunk_nets] == 0} {
   puts "trunk_route.tcl: no trunk wire below M5 beyond pin access, nothing to draw"
 } elseif {$pass eq "trunks"} {
@@ -184,7 +289,7 @@ if {[llength $trunk_nets] == 0} {
     }
   }
   puts "trunk_route.tcl: $restored guides of the blockers put back"
-} else {
+} elseif {$pass eq "blockers"} {
   # The router rips up and redraws any net in a region with a violation, so
   # the second pass moved the trunk wires of the first: on r29's hold-round
   # database the first pass drew 50.43 um and 287 vias of trunk wire below
@@ -197,54 +302,53 @@ if {[llength $trunk_nets] == 0} {
   # r37); with both passes in one session it wrote all 578 trunk wires
   # again, 19 with new shapes, and the figure stayed r33's (run r39), so the
   # second pass runs in a session of its own.
-  source [file join [file dirname [info script]] wire_type.tcl]
-  set trunk_ndr [$block findNonDefaultRule clock_trunk]
-  set held {}
-  set drawn [dict create]
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] == $trunk_ndr && [wire_type_set $net FIXED]} {
-      lappend held $net
-      dict set drawn [$net getName] [wire_stream [$net getWire]]
-    }
-  }
-  puts "trunk_route.tcl: [llength $held] trunk wires held as FIXED"
+  set held [trunk_hold $block]
   puts "trunk_route.tcl: second pass draws the [llength $blocker_nets] blockers"
   route_pass blockers $route_args
-  # In run r38 the router still wrote one trunk wire again as ROUTED
-  # (delaynet_43_clk), and the stage stopped there. Each trunk wire that it
-  # wrote again is listed, with whether its shapes changed, and the
-  # clock-layer check judges the result.
-  set rewritten 0
-  set moved 0
-  foreach net $held {
-    if {[wire_first_type $net] eq "FIXED"} {
-      wire_type_set $net ROUTED
-      continue
-    }
-    incr rewritten
-    if {[$net getWire] == "NULL"} {
-      incr moved
-      puts "trunk_route.tcl: trunk wire of [$net getName] written again by the second pass, without a wire"
-      continue
-    }
-    set same [expr {[wire_stream [$net getWire]] eq [dict get $drawn [$net getName]]}]
-    if {!$same} {
-      incr moved
-    }
-    puts "trunk_route.tcl: trunk wire of [$net getName] written again by the second pass,\
-          [expr {$same ? {shapes as drawn} : {shapes changed}}]"
-    wire_type_set $net ROUTED
-  }
-  puts "trunk_route.tcl: $rewritten trunk wires written again by the second pass, $moved of them changed"
-  if {![design_is_routed]} {
-    error "trunk_route.tcl: nets left unrouted"
-  }
-  check_antennas -report_file $reports/5_5_trunk_antennas.log
+  trunk_release $held "the second pass"
 }
 if {$pass eq "trunks"} {
   orfs_write_db $results/5_5_trunk_drawn.odb
   exit 0
 }
+if {$pass eq "blockers"} {
+  if {![design_is_routed]} {
+    error "trunk_route.tcl: nets left unrouted"
+  }
+  # The check for the mend runs here, on the router's design as this pass
+  # left it: a check in the mend session would load the router's design
+  # there before the trunk wires are held, and the router then took them
+  # as ROUTED (probe p43)
+  set markers [trunk_check $block $reports/5_5_trunk_check_blockers.rpt]
+  puts "trunk_route.tcl: the check finds $markers markers after the second pass"
+  orfs_write_db $results/5_5_trunk_blocked.odb
+  exit 0
+}
+
+# Mend: every net that a marker of the second pass's check names beside a
+# trunk net drawn again, with the trunk wires held FIXED as in the second
+# pass, and the whole die checked again
+set mend_nets [trunk_marker_nets $block $reports/5_5_trunk_check_blockers.rpt]
+puts "trunk_route.tcl: [llength $mend_nets] nets beside trunk wires in the check's markers drawn again"
+if {[llength $mend_nets] > 0} {
+  foreach net $mend_nets {
+    puts "trunk_route.tcl: drawn again: [$net getName]"
+    drop_wire $net
+  }
+  set held [trunk_hold $block]
+  route_pass mend $route_args
+  set markers [trunk_check $block $reports/5_5_trunk_check_mend.rpt]
+  set left [trunk_marker_nets $block $reports/5_5_trunk_check_mend.rpt]
+  puts "trunk_route.tcl: the check finds $markers markers after the mend,\
+        [llength $left] nets beside trunk wires in them"
+  trunk_release $held "the mend"
+} else {
+  file copy -force $reports/5_5_trunk_check_blockers.rpt $reports/5_5_trunk_check_mend.rpt
+}
+if {![design_is_routed]} {
+  error "trunk_route.tcl: nets left unrouted"
+}
+check_antennas -report_file $reports/5_5_trunk_antennas.log
 orfs_write_db $results/5_5_trunk.odb
 
 # Written first, before the extractor reads the wires
