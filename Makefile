@@ -402,9 +402,11 @@ $(RESULTS)/5_4_eco_hold.odb: $(RESULTS)/5_4_eco.odb $(STAMPS)/eco_hold.src $(STA
 # draws them, with their guides below M5 lifted by flow/trunk_guides.tcl).
 # The two passes run in sessions of their own (TRUNK_PASS), since the
 # router keeps the FIXED trunk wires of the first only when it reads them
-# from a database; a third session runs the router's design-rule check over
-# the die and draws again the nets that its markers name beside a trunk
-# net, since the router's own count missed such a marker in r42. A stop
+# from a database. A third session runs the router's design-rule check over
+# the die on the database as written and a fourth draws again the nets
+# that its markers name beside a trunk net, since the router missed such a
+# marker in r42 while it held the trunk wires FIXED; the check then runs
+# once more on the stage's database, for the log. A stop
 # with DRT-1231 on a pin in any session lists that pin's net too, and the
 # stage runs again from the first pass, as in the hold round; any other
 # stop fails it.
@@ -418,11 +420,13 @@ $(RESULTS)/5_5_trunk.odb: $(RESULTS)/5_4_eco_hold.odb $(STAMPS)/trunk.src $(STAM
 	openroad -no_splash -no_init -threads 1 -python -exit scripts/trunk_reroute_nets.py $< $(TRUNK_LIST)
 	for attempt in 1 2 3 4 5 6 7 8; do \
 	  rm -f $(RESULTS)/5_5_trunk_drawn.odb $(RESULTS)/5_5_trunk_blocked.odb \
-	    $(TRUNK_LOG)_$$attempt.log $(TRUNK_LOG)_$${attempt}_blockers.log $(TRUNK_LOG)_$${attempt}_mend.log; \
+	    $(TRUNK_LOG)_$$attempt.log $(TRUNK_LOG)_$${attempt}_*.log; \
 	  if TRUNK_PASS=trunks $(ORFS) run RUN_SCRIPT=$(abspath flow/trunk_route.tcl) \
 	       RUN_LOG_NAME_STEM=5_5_trunk_$$attempt && \
 	     TRUNK_PASS=blockers $(ORFS) run RUN_SCRIPT=$(abspath flow/trunk_route.tcl) \
 	       RUN_LOG_NAME_STEM=5_5_trunk_$${attempt}_blockers && \
+	     TRUNK_PASS=check $(ORFS) run RUN_SCRIPT=$(abspath flow/trunk_route.tcl) \
+	       RUN_LOG_NAME_STEM=5_5_trunk_$${attempt}_check && \
 	     TRUNK_PASS=mend $(ORFS) run RUN_SCRIPT=$(abspath flow/trunk_route.tcl) \
 	       RUN_LOG_NAME_STEM=5_5_trunk_$${attempt}_mend; then \
 	    break; \
@@ -434,6 +438,8 @@ $(RESULTS)/5_5_trunk.odb: $(RESULTS)/5_4_eco_hold.odb $(STAMPS)/trunk.src $(STAM
 	  printf "pin %s\n" "$$pin" >> $(TRUNK_LIST); \
 	done
 	test -s $@
+	TRUNK_PASS=recheck $(ORFS) run RUN_SCRIPT=$(abspath flow/trunk_route.tcl) \
+	  RUN_LOG_NAME_STEM=5_5_trunk_recheck
 
 # Setup and hold misses left at sign-off's own corners, one corner to a
 # session, mended by threshold swaps, which keep every wire as drawn

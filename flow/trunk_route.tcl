@@ -10,38 +10,41 @@
 # are connected again and the second detailed route draws the blockers
 # round the new trunk wires, which it may not move (FIXED).
 #
-# The two passes and a mend run in three OpenROAD sessions, each a run of
+# The two passes and a mend run in five OpenROAD sessions, each a run of
 # this script: TRUNK_PASS=trunks reads 5_4_eco_hold.odb, draws the trunk
 # nets, connects the blockers again with their guides and writes
 # 5_5_trunk_drawn.odb; TRUNK_PASS=blockers reads that database, holds the
-# trunk wires FIXED, draws the blockers, runs the router's design-rule
-# check over the whole die and writes 5_5_trunk_blocked.odb;
-# TRUNK_PASS=mend reads that, draws again every net that a marker of that
-# check names beside a trunk net, with the trunk wires held FIXED as
-# before, checks the die again and writes 5_5_trunk.odb. The router keeps
-# FIXED wires that it reads from the database of a new session; with both
-# passes in one session it wrote every trunk wire again, some with new
-# shapes.
+# trunk wires FIXED, draws the blockers and writes 5_5_trunk_blocked.odb;
+# TRUNK_PASS=check runs the router's design-rule check over the whole die
+# on that database; TRUNK_PASS=mend reads it again, draws again every net
+# that a marker of the check names beside a trunk net, with the trunk wires
+# held FIXED as before, and writes 5_5_trunk.odb; TRUNK_PASS=recheck runs
+# the check on that, for the log. The router keeps FIXED wires that it
+# reads from the database of a new session; with both passes in one
+# session it wrote every trunk wire again, some with new shapes.
 #
 # Why the mend: in r42 the second pass ended with 0 violations by the
-# router's own count, yet its stand-alone check (drt::check_drc) found an
-# M4 corner-spacing marker between the trunk net clknet_0_clk_regs and the
-# blocker u_update/net17019, and so did sign-off. A detailed route of r42's
-# database with every wire ROUTED did not report that marker either. Drawn
-# again with the trunk wires FIXED, in a session of its own, the net left
-# no marker there (probe p43, on r42's database).
+# router's own count, yet its stand-alone check (drt::check_drc), run in a
+# session of its own, found an M4 corner-spacing marker between the trunk
+# net clknet_0_clk_regs and the blocker u_update/net17019, and so did
+# sign-off. A detailed route of r42's database with every wire ROUTED did
+# not report that marker either. Drawn again with the trunk wires FIXED, in
+# a session of its own, the net left no marker there (probe p43, on r42's
+# database, checked in a session of its own).
 #
 # Exits with status 3 after DRT-1231, as eco_hold_route.tcl does, and with
 # an error on anything else.
-if {![info exists ::env(TRUNK_PASS)] || $::env(TRUNK_PASS) ni {trunks blockers mend}} {
-  error "trunk_route.tcl: TRUNK_PASS must be trunks, blockers or mend"
+if {![info exists ::env(TRUNK_PASS)] || $::env(TRUNK_PASS) ni {trunks blockers check mend recheck}} {
+  error "trunk_route.tcl: TRUNK_PASS must be trunks, blockers, check, mend or recheck"
 }
 set pass $::env(TRUNK_PASS)
 source $::env(SCRIPTS_DIR)/load.tcl
 switch -- $pass {
   trunks   { load_design 5_4_eco_hold.odb 3_place.sdc }
   blockers { load_design 5_5_trunk_drawn.odb 3_place.sdc }
+  check    { load_design 5_5_trunk_blocked.odb 3_place.sdc }
   mend     { load_design 5_5_trunk_blocked.odb 3_place.sdc }
+  recheck  { load_design 5_5_trunk.odb 3_place.sdc }
 }
 source [file join [file dirname [info script]] clock_nets.tcl]
 
@@ -315,19 +318,25 @@ if {$pass eq "blockers"} {
   if {![design_is_routed]} {
     error "trunk_route.tcl: nets left unrouted"
   }
-  # The check for the mend runs here, on the router's design as this pass
-  # left it: a check in the mend session would load the router's design
-  # there before the trunk wires are held, and the router then took them
-  # as ROUTED (probe p43)
-  set markers [trunk_check $block $reports/5_5_trunk_check_blockers.rpt]
-  puts "trunk_route.tcl: the check finds $markers markers after the second pass"
   orfs_write_db $results/5_5_trunk_blocked.odb
   exit 0
 }
 
-# Mend: every net that a marker of the second pass's check names beside a
-# trunk net drawn again, with the trunk wires held FIXED as in the second
-# pass, and the whole die checked again
+# The check runs in a session of its own, on the database as written, with
+# every trunk wire ROUTED: in a session whose router holds them FIXED it
+# does not see the marker either (r43's second pass), and a check run
+# before the mend's route loads the router's design with them ROUTED, so
+# that the route then redraws them (probe p43)
+if {$pass in {check recheck}} {
+  set report $reports/5_5_trunk_check_[expr {$pass eq "check" ? "blockers" : "mend"}].rpt
+  set markers [trunk_check $block $report]
+  set nets [trunk_marker_nets $block $report]
+  puts "trunk_route.tcl: the check finds $markers markers, [llength $nets] nets beside trunk wires in them"
+  exit 0
+}
+
+# Mend: every net that a marker of the check names beside a trunk net
+# drawn again, with the trunk wires held FIXED as in the second pass
 set mend_nets [trunk_marker_nets $block $reports/5_5_trunk_check_blockers.rpt]
 puts "trunk_route.tcl: [llength $mend_nets] nets beside trunk wires in the check's markers drawn again"
 if {[llength $mend_nets] > 0} {
@@ -337,13 +346,7 @@ if {[llength $mend_nets] > 0} {
   }
   set held [trunk_hold $block]
   route_pass mend $route_args
-  set markers [trunk_check $block $reports/5_5_trunk_check_mend.rpt]
-  set left [trunk_marker_nets $block $reports/5_5_trunk_check_mend.rpt]
-  puts "trunk_route.tcl: the check finds $markers markers after the mend,\
-        [llength $left] nets beside trunk wires in them"
   trunk_release $held "the mend"
-} else {
-  file copy -force $reports/5_5_trunk_check_blockers.rpt $reports/5_5_trunk_check_mend.rpt
 }
 if {![design_is_routed]} {
   error "trunk_route.tcl: nets left unrouted"
