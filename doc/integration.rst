@@ -12,29 +12,27 @@ Conness-BPU integration
 
 The Conness-BPU is delivered as one hard block, ``bpu``, which is placed once
 in each core of the chip. It is a flat level with ten SRAM macros and 54,944
-standard cells in the final database of run r42. It runs on two
+standard cells in the final database of run r43. It runs on two
 asynchronous clocks (``clk`` at 800 MHz and ``key_clk`` at 500 MHz) and has
 one supply pair (VDD and VSS). Its function, ports and ordering rules are
 given in the Conness-BPU specification and the Conness-BPU interface.
 
-The figures of these notes come from run r42 unless they name another run.
-Run r42 is ``make signoff`` on a clean clone of commit 5c83573 on eleven
-threads (run record *r42 One layout for setup, skew, clock-path transitions
-and trunk layers*). Commit 92f8d58 was taken in during the last hold round,
-which then ran again from its input. Commit ca3b34b was taken in during the
-trunk stage, and the make then ran on from the trunk stage's database. The
-threshold-swap stage and every later step ran again at commit 0a2e772 in a
-copy of that build. Every timing and power figure rests on the typical-only
-SRAM views and is an estimate.
+The figures of these notes come from run r43 unless they name another run.
+Run r43 is ``make signoff`` on a clean clone of commit 86c1e4e on eleven
+threads (run record *r43 One layout with the routing marker beside the
+trunk mended*). When the trunk stage started, the make was stopped, the
+commits up to 0888d31 were taken in, and the make ran on from the last
+hold round's database; those commits change only the trunk stage, so every
+stage ran the files of 0888d31. Every timing and power figure rests on the
+typical-only SRAM views and is an estimate.
 
-The block is not signed off. The sign-off command leaves r42 open on one
-routing marker, an M4 corner spacing between the clock-trunk net
-``clknet_0_clk_regs`` and ``u_update/net17019``, which stands on the list of
-pending items. Setup, hold, the port-register skew and the data transition
-limit are met, and the project's own check finds the clock-path transition
-limit of 70 ps met at every corner in both modes. Some clock-trunk wire
-runs below M5 beyond pin access (Section 4.1), so the hand-off target for the
-trunk layers is not met either. The results are given in Section 9.2.
+The block passes the sign-off command (``SIGNOFF PASS``). Setup, hold, the
+port-register skew, the data transition limit and every routing rule are
+met, and the project's own check finds the clock-path transition limit of
+70 ps met at every corner in both modes. Some clock-trunk wire runs below
+M5 beyond pin access (Section 4.1), so the hand-off target for the trunk
+layers is not met, and the project's check of it stands on the list of
+pending items. The results are given in Section 9.2.
 
 2. Floorplan
 ============
@@ -67,7 +65,7 @@ The 506 signal pins are grouped by the neighbour that they face. Each pin is
 a 0.024 x 0.084 um rectangle at the die edge, on M5 on the north and south
 edges and on M4 on the east and west edges. The pins by edge are given in the
 following table, with positions from the die's lower-left corner in the
-abstract of run r42.
+abstract of run r43.
 
 =====  =============================  ===============================  ====  =====  ================================
 Edge   Neighbour                      Ports                            Pins  Layer  Span (um)
@@ -152,8 +150,8 @@ neighbour's registers is taken out of these budgets.
 -----------
 
 The worst slack of each interface in the functional mode of the sign-off of
-run r42 is given in the following table, setup at SS and hold as the worst of
-SS and FF. In run r42 the FF figure is the worse one on every row. That
+run r43 is given in the following table, setup at SS and hold as the worst of
+SS and FF. In run r43 the FF figure is the worse one on every row. That
 sign-off held ``scan_en`` at 0 by case analysis, as the written constraints do
 (Section 9.2), so no path from ``scan_en`` was timed in the functional mode
 and its row carries no figure. The scan inputs and scan outputs are timed as
@@ -191,7 +189,7 @@ tree of the block. The chip's clock tree delivers ``clk`` to the pin early
 enough that the block's mean register arrival lines up with the clock at the
 neighbours' registers, and keeps its transition at the pin within 70 ps. The
 insertion delay to balance is the mean arrival of the following table, which
-the sign-off of run r42 measured from the clock pin to the active edge of each
+the sign-off of run r43 measured from the clock pin to the active edge of each
 register (macros and clock gates left out), midway between the early and late
 arrival under the derates of each corner.
 
@@ -206,7 +204,7 @@ test clock, shift        ``clk`` and ``key_clk``   329.5     236.0     188.1
 The spread of the port registers about the mean is bounded by 5% of the
 period. The port registers are those on paths to or from a port with
 ``scan_en`` held at 0, 1301 of ``clk`` and 68 of ``key_clk``. The figures of
-run r42 are given in the following table.
+run r43 are given in the following table.
 
 ===========  ======  ===========  ==========  ==========================================
 Clock        Corner  Spread (ps)  Bound (ps)  Result
@@ -225,7 +223,7 @@ trunk leaves M5 to M7 for 64.01 um of wire and 288 vias beyond pin access, on
 86 of 579 trunk nets, which stands open against the specification's rule of
 pin access only.
 
-The timing models of run r42 carry the following values on their clock pins
+The timing models of run r43 carry the following values on their clock pins
 (rising edge).
 
 ====================  ===========  =================  =============  ===========
@@ -241,7 +239,7 @@ The models were written one corner to a session on the parasitics of the
 flow, with the constraints' derates annotated, and ``make check-model``
 compared their setup, hold and clock-to-output on ports of every interface
 with the block's own timing at the same corner, with ``scan_en`` held at 0 as
-in the written constraints. In run r42 both models agreed with it within the
+in the written constraints. In run r43 both models agreed with it within the
 check's tolerances. The tree of the chip is balanced to the mean of the first
 table.
 
@@ -350,7 +348,7 @@ leaf net after the clock tree. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0, 1 and 2 invert the shifted data, and chains 3 to 7
 do not. ``scan_en`` is held at 1 in scan shift and at 0 in every other mode.
 It is also the test enable of the clock gates, which therefore pass the clock
-in shift. The chains of run r42 are given in the following table, with pin
+in shift. The chains of run r43 are given in the following table, with pin
 positions on the west edge.
 
 =====  ==================  ===================  =====  ==================================================
@@ -370,7 +368,7 @@ Chain  ``scan_in`` y (um)  ``scan_out`` y (um)  Flops  Content
 All 5,923 flops lie on the chains. The lockup latch (``scan_lockup_key``) is
 clocked from the leaf of the last key flop and is open while that clock is
 low. The core flop after it then captures at the next edge whatever the skew
-between the two trees. The shift figures of run r42 are given in the
+between the two trees. The shift figures of run r43 are given in the
 following table.
 
 ===========================================  ==================================================
@@ -382,7 +380,7 @@ Hold of the shift mode, FF                   +9.71 ps
 ``scan_in`` hold, FF                         +17.0 ps
 ``scan_out`` output hold, FF                 +36.4 ps
 Scan shift simulation                        256 or 257 bits through each chain, none wrong
-``scan_out`` transition, SS                  within 120 ps in run r42. The worst port in run
+``scan_out`` transition, SS                  within 120 ps in run r43. The worst port in run
                                              r14 was ``scan_out[0]``, at 106.2 ps
 ===========================================  ==================================================
 
@@ -399,7 +397,7 @@ balanced to each other, or the key crossing masked by the pattern generator.
 
 The block has one supply pair and no other domain. Its pins are the M9 straps
 of its mesh, upright over the whole core height, as given in the following
-table from the abstract of run r42.
+table from the abstract of run r43.
 
 =====  =====  ======  ==========  ==========  =======================  ==================
 Net    Layer  Straps  Width (um)  Pitch (um)  Strap centres, x (um)    Extent, y (um)
@@ -437,7 +435,7 @@ The current under each tile is estimated by the flow (``make ir``) from
 Liberty power at the slow corner with an activity of 0.1 and the macro power
 of the specification, at 0.63 V, on the clock-tree database of run r06. It
 totals 69.0 mW (109.5 mA) and is given in the following table. It was not
-regenerated on run r42.
+regenerated on run r43.
 
 =================  ==========  ============  =============  ===============
 Tile rows, y (um)  x 0 to 50   x 50 to 100   x 100 to 150   x 150 to 197.9
@@ -447,7 +445,7 @@ Tile rows, y (um)  x 0 to 50   x 50 to 100   x 100 to 150   x 150 to 197.9
 0 to 50            4.6 mA      6.2 mA        5.5 mA         13.3 mA
 =================  ==========  ============  =============  ===============
 
-The sign-off of run r42 gives 66.45 mW on the bench workload at TT, of which
+The sign-off of run r43 gives 66.45 mW on the bench workload at TT, of which
 the macros take 55.19 mW.
 
 8.3 IR drop budget
@@ -455,13 +453,13 @@ the macros take 55.19 mW.
 
 In the chip the drop inside the block adds to the drop of the package and of
 the chip's grid ahead of the bump landings, so the specification's limit of 2%
-per rail is shared between them. The sign-off of run r42 measured the static
+per rail is shared between them. The sign-off of run r43 measured the static
 drop of the block from ideal supplies at the landings (110 VDD and 120 VSS
 feed points on the M9 straps), with the workload power of 66.4 mW and a 0.70 V
 supply. The share that remains for the chip is given in the following table.
 
 =====  =============  ================  ============================================  =================
-Rail   Limit          Block, r42        Worst point                                   Left for the chip
+Rail   Limit          Block, r43        Worst point                                   Left for the chip
 =====  =============  ================  ============================================  =================
 VDD    2% (14.0 mV)   0.80% (5.59 mV)   ``u_meta_queue/u_queue/u_ram`` (175.0, 16.1)  1.20% (8.41 mV)
 VSS    2% (14.0 mV)   0.96% (6.71 mV)   ``u_tagged/u_table1/u_ram`` (10.5, 100.3)     1.04% (7.29 mV)
@@ -508,7 +506,7 @@ layout. A chip-level DRC or LVS sees them as empty cells.
 
 The written ``bpu_func.sdc`` holds ``scan_en`` at 0 by case analysis and sets
 no multicycle path on the scan pins, and both models are written with it. The
-sign-off of run r42 timed the functional mode in the same way. The flow itself
+sign-off of run r43 timed the functional mode in the same way. The flow itself
 reads constraints of its own, which leave ``scan_en`` free so that shift paths
 get their hold repair, and sign-off never reads them. The sign-off runs up to
 run r17 received the flow's setting in their environment. They timed the
@@ -517,8 +515,8 @@ the scan inputs and scan enables, and their figures include paths from
 ``scan_en`` that the written constraints hold constant. Both written SDCs
 carry the aged derates of the slow corner.
 
-The sign-off command leaves run r42 open (``SIGNOFF OPEN``, 27 checks
-passed, routing open). Its results and those of the project's own checks on
+The sign-off command passes run r43 (``SIGNOFF PASS``, 28 checks
+passed). Its results and those of the project's own checks on
 the final database are given in the following table.
 
 =========================================  =============================================================
@@ -530,23 +528,21 @@ Port-register skew                         within the bound at every corner (Sec
 Data transition                            within 120 ps at every corner, 117.1 ps at SS
 Clock-path transition, project's check     within 70 ps at every corner in both modes, 61.2 ps at SS on
                                            the worst of 9,735 clock-path pins
-Routing                                    one M4 corner-spacing marker between ``clknet_0_clk_regs``
-                                           and ``u_update/net17019`` at (121.034, 68.148) um
+Routing                                    no marker
 Clock-trunk layers, project's check        not met, trunk wire below M5 beyond pin access (Section 4.1)
 =========================================  =============================================================
 
-The routing marker and the trunk wire below M5 stand on the list of pending
-items. The views of Section 9.1 are written from this database.
+The trunk wire below M5 stands on the list of pending items. The views of Section 9.1 are written from this database.
 
 10. Sources
 ===========
 
-The figures were read from the sign-off report of run r42 (its timing, clock,
+The figures were read from the sign-off report of run r43 (its timing, clock,
 IR and power items), the hand-off views of that run, and the project's checks
 on its final database. The tile currents come from the flow's estimate on run
-r06, because ``make ir`` was not run on r42. The transition of
+r06, because ``make ir`` was not run on r43. The transition of
 ``scan_out[0]`` comes from the sign-off of run r14, because the sign-off of
-run r42 reports only the worst pin of the block. Nothing was run for this
+run r43 reports only the worst pin of the block. Nothing was run for this
 document. No model exists at TT, the IR drop was analysed in the functional
 mode only, and no chip-level clock balancing, IR analysis or DRC has been run
 with these views.

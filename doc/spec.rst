@@ -862,9 +862,9 @@ project's own check (scripts/clock_slew.py) times every pin on a clock path
 of the final layout at SS, TT and FF in both modes against it. The
 global-route stage mends only clock nets over 120 ps on its estimate,
 because each repeater or larger driver there moves the arrival of the
-macros and clock gates behind it against the register mean. In run r42
+macros and clock gates behind it against the register mean. In run r43
 every one of 9,735 clock-path pins is within the limit (61.2 ps at SS,
-runs/r42_one_layout.rst).
+runs/r43_routing_mend.rst).
 
 The tree builder would give the macros a tree of their own, balanced apart
 from the registers, so their clock pins are taken off the net before the tree
@@ -1074,12 +1074,18 @@ session of its own, the first writing its database for the second.
 The router counts no violation of its own at the end of the second pass,
 but that count missed one: in r42 its stand-alone check (``drt::check_drc``)
 and sign-off both found an M4 corner-spacing marker between the trunk net
-``clknet_0_clk_regs`` and a net that the second pass drew beside it. A
-third session therefore runs the stand-alone check over the whole die,
-takes every marker that names a trunk net, draws again the other nets that
-such a marker names, with the trunk wires FIXED as in the second pass, and
-checks the die again. On r42's database it drew that one net again and the
-marker was gone (probe p43). Markers that name no trunk net are left to the
+``clknet_0_clk_regs`` and a net that the second pass drew beside it. The
+stage therefore runs the stand-alone check over the whole die in a session
+of its own on the second pass's database, and a further session draws
+again every net that a marker of that check names beside a trunk net, with
+the trunk wires FIXED as in the second pass; a last session checks the
+stage's database for the log. Run in the session of the second pass, whose
+router holds the trunk wires FIXED, the check did not find the marker (run
+r43, first attempt); run before the mend's route in the mend's own
+session, it loaded the router's design with the trunk wires ROUTED, and
+the route then counted violations against them. On r42's database the mend
+drew that one net again, and a check in a session of its own found the
+marker gone (probe p43). Markers that name no trunk net are left to the
 router's own count and to sign-off, since the whole-die check also reports
 markers on the borders of its own work regions (317 on r42's database,
 where sign-off found the one).

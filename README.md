@@ -8,7 +8,7 @@ stored target with a 64-bit secret of the thread. It is implemented as one flat
 block on ASAP7 with OpenROAD-flow-scripts at 800 MHz at the aged slow corner,
 with ten SRAM macros.
 
-![bpu final database of run r42, cells coloured by unit, macros grey](runs/r42_final.png)
+![bpu final database of run r43, cells coloured by unit, macros grey](runs/r43_final.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and ordering
 rules are in [doc/interface.rst](doc/interface.rst), the review findings
@@ -17,25 +17,24 @@ the chip team's notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The block is **not signed off**. The last whole run is r42
-([runs/r42_one_layout.rst](runs/r42_one_layout.rst)), `make signoff` on a
-clean clone of commit 5c83573 on eleven threads. Commit 92f8d58 was taken
-into it during the last hold round, which then ran again from its input,
-and commit ca3b34b during the trunk stage, after which the make ran on from
-the trunk stage's database; the threshold-swap stage and every later step
-then ran again at commit 0a2e772 in a copy of that build. No stage before
-a commit's entry point reads a file that the commit changes. The sign-off
-command ended with this line:
+The block passes the sign-off command in run r43
+([runs/r43_routing_mend.rst](runs/r43_routing_mend.rst)), `make signoff` on
+a clean clone of commit 86c1e4e on eleven threads. When the trunk stage
+started, the make was stopped, the commits up to 0888d31 were taken into
+the clone, and `make gds views` and then `make signoff-checks` ran on from
+the last hold round's database. Those commits change only the trunk stage,
+its make rule, signoff/pending and the specification, so every stage ran
+the files of 0888d31. The sign-off command ended with this line:
 
-    SIGNOFF OPEN bpu (not signed off): 27 passed; open: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Setup is met by 1.4 ps at SS in the functional mode and hold by 9.7 ps at
 FF, in both modes. The port-register skew of `clk` is 58.5 ps at SS
-against 62.5 ps, with all 1,301 port registers within. One routing marker
-keeps the sign-off open: M4 corner spacing between the trunk net
-`clknet_0_clk_regs`, which the trunk stage's second session holds FIXED,
-and a signal net drawn beside it, where the router itself counted none. It
-stands in [signoff/pending](signoff/pending).
+against 62.5 ps, with all 1,301 port registers within. No routing marker
+is left: the trunk stage now checks the die in an OpenROAD session of its
+own after drawing the nets beside the FIXED trunk wires, and draws again
+every net that a marker names beside a trunk wire, which in r43 was the one
+net that r42 left there (specification Section 12.1).
 
 Both SDCs limit the transition on clock paths to 70 ps
 (`set_max_transition -clock_path`). OpenSTA keeps that limit but its slew
@@ -43,20 +42,21 @@ checks do not apply it, so the sign-off command's slew check judges clock
 pins only at the 120 ps design limit, and the project's own check
 `make check-clock-slew` (scripts/clock_slew.py) stands in: it times every
 pin on a clock path of the final layout at SS, TT and FF in both modes. In
-r42 all 9,735 clock-path pins are within the limit at every corner (worst
+r43 all 9,735 clock-path pins are within the limit at every corner (worst
 61.2 ps at SS). The global-route stage mends only clock nets over 120 ps on
 its estimate; the ECO mends those over 63 ps on extracted wires (a larger
 driver first, then a repeater, for a lone load at the middle of its route)
 and the last hold round resizes the drivers of any left over 63 ps
 (specification Section 12.1).
 
-The project's own check of clock wire by layer fails in r42: 64.01 um of
-clock-trunk wire and 288 vias below M5 beyond pin access, on 86 of 579
-trunk nets, against the specification's rule of pin access only (r19: 72.88
-um and 291 vias). The trunk stage draws the trunk nets alone in one
-OpenROAD session and the nets beside them in a second, with every trunk
-wire held FIXED; in r42 the second session wrote none of them again. The
-item stands in [signoff/pending](signoff/pending).
+The project's own check of clock wire by layer fails in r43, so the block
+is not handed off as meeting every target: 64.01 um of clock-trunk wire and
+288 vias below M5 beyond pin access, on 86 of 579 trunk nets, against the
+specification's rule of pin access only (r19: 72.88 um and 291 vias). The
+trunk stage draws the trunk nets alone in one OpenROAD session and the nets
+beside them in a second, with every trunk wire held FIXED; in r43 the
+second session and the mend wrote none of them again. The item stands in
+[signoff/pending](signoff/pending).
 
 The flow's stages time the slow and fast corners in one session, where the
 port budgets' reference register is the one nearest the mean at both; the
@@ -76,9 +76,9 @@ f9222d5, and the override run fails on the RTL before 9f72089 (at cycle
 12,237 in its default run); all pass on the current RTL.
 
 The RTL is frozen at `HIST_LEN` 192. The testbench, mutant and coverage bars
-are met in r42; the one surviving mutant is shown unobservable by the proof
+are met in r43; the one surviving mutant is shown unobservable by the proof
 `formal-idle-read`. The floorplan places the outline fixed at RTL freeze,
-and r42's netlist of 45,753 cells fills it to 56.87%.
+and r43's netlist of 45,753 cells fills it to 56.87%.
 
 Every script under flow/ and scripts/ runs in `make signoff` except the two
 that draw the pictures (scripts/layout_picture.py and
@@ -97,25 +97,25 @@ The outline was fixed at RTL freeze and is given in the following table.
 | Core | 193.536 x 119.340 um |
 | die_area_um2 | 24,466.9 |
 
-The targets of the hand-off sheet against the figures of run r42 are given
+The targets of the hand-off sheet against the figures of run r43 are given
 in the following table. Every timing and power figure rests on the
 typical-only SRAM views and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, aged SS with OCV | WNS >= 0 | +1.4 ps at SS in func (`redir_tid` to `u_history/g_thread[0].g_word[3].bits[7]`); +149.4 ps at TT, +202.5 ps at FF; met in shift | r42 |
-| Hold, SS and FF | >= 0 | +9.7 ps at FF, +22.2 ps at SS and +18.2 ps at TT, in both modes | r42 |
-| Port-register skew | 5% of the period (62.5 ps) | clk 58.5 ps at SS, 44.0 ps at TT and 37.7 ps at FF, all 1,301 port registers within; key_clk 18.7 ps at SS | r42 |
-| Transition, data | 120 ps | met at every corner in both modes (worst 117.1 ps at SS) | r42 |
-| Transition, clock paths | 70 ps | met at every corner in both modes, 9,735 clock-path pins (worst 61.2 ps at SS, 54.2 ps at TT, 53.9 ps at FF) | r42, `make check-clock-slew` |
-| SLVT share | <= 35% of cells | 6.9% (3,804 of 54,944 standard cells) | r42 |
-| Clock-trunk wire below M5 | pin access only | 64.01 um and 288 vias beyond pin access on 86 of 579 trunk nets, open | r42 |
-| Routing rules | no marker | one marker (M4 corner spacing between `clknet_0_clk_regs` and `u_update/net17019`), open | r42 |
-| Static IR drop | 2% per rail | worst rail 0.96% (VSS, 6.71 mV) | r42 |
-| Placed cells | about 48,000 | 47,967 at placement; 54,944 standard cells in the final database with the tree, hold and repair buffers | r42 |
-| Power, bench workload at TT | | 66.45 mW, of which 55.19 mW in the macros | r42 |
-| Prediction slots lost | <= 0 | -227 (3,000 cycles, 2,447 predictions, 390 rewrites) | r42, bench workload |
-| Update intake shortfall | <= 1 | 0 (1,500 updates in 3,000 cycles) | r42, bench workload |
+| Setup, aged SS with OCV | WNS >= 0 | +1.4 ps at SS in func (`redir_tid` to `u_history/g_thread[0].g_word[3].bits[7]`); +149.4 ps at TT, +202.5 ps at FF; met in shift | r43 |
+| Hold, SS and FF | >= 0 | +9.7 ps at FF, +22.2 ps at SS and +18.2 ps at TT, in both modes | r43 |
+| Port-register skew | 5% of the period (62.5 ps) | clk 58.5 ps at SS, 44.0 ps at TT and 37.7 ps at FF, all 1,301 port registers within; key_clk 18.7 ps at SS | r43 |
+| Transition, data | 120 ps | met at every corner in both modes (worst 117.1 ps at SS) | r43 |
+| Transition, clock paths | 70 ps | met at every corner in both modes, 9,735 clock-path pins (worst 61.2 ps at SS, 54.2 ps at TT, 53.9 ps at FF) | r43, `make check-clock-slew` |
+| SLVT share | <= 35% of cells | 6.9% (3,804 of 54,944 standard cells) | r43 |
+| Clock-trunk wire below M5 | pin access only | 64.01 um and 288 vias beyond pin access on 86 of 579 trunk nets, open (project check) | r43 |
+| Routing rules | no marker | no marker | r43 |
+| Static IR drop | 2% per rail | worst rail 0.96% (VSS, 6.71 mV) | r43 |
+| Placed cells | about 48,000 | 47,967 at placement; 54,944 standard cells in the final database with the tree, hold and repair buffers | r43 |
+| Power, bench workload at TT | | 66.45 mW, of which 55.19 mW in the macros | r43 |
+| Prediction slots lost | <= 0 | -227 (3,000 cycles, 2,447 predictions, 390 rewrites) | r43, bench workload |
+| Update intake shortfall | <= 1 | 0 (1,500 updates in 3,000 cycles) | r43, bench workload |
 | Override latency | <= 4 cycles | 3 edges, asserted in every bench run | bench, current RTL |
 
 ## Use
@@ -179,13 +179,13 @@ runs at one thread count do not always repeat.
 `make ci` took 10 minutes from a clean clone on eight threads (beside a
 detailed route of eight more), with the function checks beside the flow and
 the checks on the placed database side by side; one after the other they
-took 28 to 29 minutes. In run r42, on eleven threads, the stage logs end
-18 minutes after the start (clock tree), then at 50 (global route), 104
-(detailed route) and 155 (ECO with its full route); the last hold round
-took 28 minutes, the trunk stage 15 and 39 minutes for its two sessions,
-and the threshold-swap stage 4 to 6 minutes. The final report and the
-views took about 10 minutes, and the sign-off and the project's checks
-about 15.
+took 28 to 29 minutes. In run r43, on eleven threads, the stage logs end
+16 minutes after the start (clock tree), then at 46 (global route), 93
+(detailed route), 139 (ECO with its full route) and 173 (last hold round);
+the trunk stage took 19 and 37 minutes for its two passes, 1 for the
+check, 11 for the mend and 1 for the recheck, and the threshold-swap stage
+4 minutes. The final report and the views took about 5 minutes, and the
+sign-off and the project's checks about 16.
 
 ## Open items
 
